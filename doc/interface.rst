@@ -1,0 +1,415 @@
+Interface
+=========
+
+The decoder has two clock domains. The decoder domain (``clk``) carries
+ingress, egress and configuration. The transmit domain (``tx_clk``) carries
+the pass-through bus. The two share no path.
+
+Decoder ports
+-------------
+
+.. list-table:: ``fec_decoder``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - decoder clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - south
+     - synchronous reset of the decoder domain, active low
+   * - ``ing_data``
+     - in
+     - 512
+     - clk
+     - south
+     - coded data, lane ``k`` in bits ``64k+63 .. 64k``
+   * - ``ing_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - a word is present; there is no backpressure
+   * - ``ing_frame``
+     - in
+     - 1
+     - clk
+     - south
+     - the word is a header and carries a packet in bits 63 .. 0
+   * - ``egr_data``
+     - out
+     - 512
+     - clk
+     - south
+     - decoded data, or a response in a header slot; zero when ``egr_valid`` is low
+   * - ``egr_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - a word is present
+   * - ``egr_frame``
+     - out
+     - 1
+     - clk
+     - south
+     - the word is a header slot
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - south
+     - transmit clock, asynchronous to ``clk``
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - tx_clk
+     - south
+     - synchronous reset of the transmit domain, active low
+   * - ``tx_in_data``, ``tx_in_valid``
+     - in
+     - 512, 1
+     - tx_clk
+     - west
+     - pass-through in
+   * - ``tx_out_data``, ``tx_out_valid``
+     - out
+     - 512, 1
+     - tx_clk
+     - east
+     - pass-through out
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - clk
+     - south
+     - decoder-domain scan chains
+   * - ``tx_scan_in``, ``tx_scan_out``
+     - in, out
+     - 4
+     - tx_clk
+     - south
+     - transmit-domain scan chains
+
+The scan ports are present in the RTL and unconnected there, with the
+outputs driven low. Scan insertion stitches them in the layout.
+
+Tile ports
+----------
+
+.. list-table:: ``fec_tile``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - south
+     - decoder clock and reset, straight from the top's ports
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1
+     -
+     - south
+     - transmit clock and reset, straight from the top's ports
+   * - ``pos_data``
+     - in
+     - 64
+     - clk
+     - south
+     - the lane's position, zero for a header
+   * - ``pos_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - a position is present
+   * - ``pos_first``
+     - in
+     - 1
+     - clk
+     - south
+     - the position starts a chain
+   * - ``pos_header``
+     - in
+     - 1
+     - clk
+     - south
+     - the position is a header
+   * - ``cfg_threshold``
+     - in
+     - 2
+     - clk
+     - south
+     - flip threshold ``T`` for the cycle after this edge
+   * - ``dec_data``
+     - out
+     - 64
+     - clk
+     - south
+     - decisions of the retired position, zero when ``dec_valid`` is low
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - a position is retired
+   * - ``stat_corrected``
+     - out
+     - 7
+     - clk
+     - south
+     - bits of the retired position whose decision differs from the channel bit
+   * - ``stat_unsatisfied``
+     - out
+     - 5
+     - clk
+     - south
+     - unsatisfied checks of the retired row, zero for an erased row
+   * - ``tx_in_data``, ``tx_in_valid``
+     - in
+     - 512, 1
+     - tx_clk
+     - west
+     - pass-through in
+   * - ``tx_out_data``, ``tx_out_valid``
+     - out
+     - 512, 1
+     - tx_clk
+     - east
+     - pass-through out, at the same heights as the inputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - clk
+     - south
+     - decoder-domain chains
+   * - ``tx_scan_in``, ``tx_scan_out``
+     - in, out
+     - 1
+     - tx_clk
+     - south
+     - transmit-domain chain
+
+Every data and valid port of the tile is registered inside the tile. Clocks,
+resets and ``scan_en`` are not registered at any boundary. The tile's outputs
+for a position presented at edge ``e`` are registered at edge ``e + W + 1``.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own domain
+alone.
+
+* From the first ``clk`` edge at which ``rst_n`` is sampled low, no ingress
+  word is accepted and ``egr_valid`` is low. Every word in flight is
+  dropped, the aligner unlocks, the thresholds return to 2, the frame length
+  to 1024 and all counters to zero. The word presented in the first cycle
+  with ``rst_n`` high is accepted and starts a new chain. Its egress word
+  appears ``W + 6`` cycles later, and ``egr_valid`` stays low until then.
+* From the first ``tx_clk`` edge at which ``tx_rst_n`` is sampled low, no
+  pass-through word is accepted and ``tx_out_valid`` is low. Words in flight
+  are dropped. The word in the first cycle with ``tx_rst_n`` high is
+  accepted and leaves eight cycles later.
+
+A reset of one domain leaves the other running without a lost or repeated
+word.
+
+Pass-through
+------------
+
+Each tile registers the 513-bit bus once, so ``tx_out_data`` and
+``tx_out_valid`` follow ``tx_in_data`` and ``tx_in_valid`` by exactly eight
+``tx_clk`` cycles. The data registers have no reset, so ``tx_out_data``
+follows ``tx_in_data`` in every cycle, valid or not.
+
+Packets
+-------
+
+Every header word carries one packet in bits 63 .. 0 of ``ing_data`` (lane 0).
+Bits 511 .. 64 of a header word are ignored.
+
+.. list-table:: Packet fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3 .. 0
+     - ``opcode``
+     - 0 no operation, 1 write threshold, 2 write frame length, 3 read
+       counters, 4 read and clear counters
+   * - 7 .. 4
+     - ``address``
+     - tile 0 to 7, or 15 for every tile (write threshold only)
+   * - 23 .. 8
+     - ``value``
+     - threshold in bits 9 .. 8, or the frame length
+   * - 47 .. 24
+     - reserved
+     - ignored, but covered by the CRC
+   * - 63 .. 48
+     - ``crc``
+     - CRC-16 over bits 47 .. 0
+
+The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021) with an initial
+value of 0xFFFF, no reflection and no final XOR. Bits 47 .. 0 are shifted in
+from bit 47 down to bit 0. A packet is rejected, and changes nothing, when
+its CRC does not match, its opcode is above 4, a threshold write names
+address 8 to 14, or a frame length write carries a value below 16. Each
+rejected packet counts one in the rejected-packet counter. An all-zero header
+is rejected, so a header with nothing to say carries a no-operation packet.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Written by
+     - Takes effect
+   * - threshold, one per tile
+     - 2
+     - 2
+     - opcode 1
+     - in every slot of the tile from the cycle in which the header position
+       is written into the window, for every tile at once
+   * - frame length ``L``
+     - 16
+     - 1024
+     - opcode 2
+     - for the frame whose header carries the write
+   * - corrected bits, one per tile
+     - 24
+     - 0
+     - counting; cleared by opcode 4
+     - saturates at 2^24 - 1
+   * - unsatisfied checks, one per tile
+     - 24
+     - 0
+     - counting; cleared by opcode 4
+     - saturates at 2^24 - 1
+   * - alignment errors
+     - 16
+     - 0
+     - counting; cleared by opcode 4
+     - saturates at 65535
+   * - rejected packets
+     - 16
+     - 0
+     - counting; cleared by opcode 4
+     - saturates at 65535
+
+The threshold write applies from the cycle in which the header position is
+in the tiles' port registers. Positions of the previous frame that are still
+in the window use the new threshold for their remaining iterations, in every
+tile alike, and the model does the same.
+
+Counters and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each counter event belongs to one cycle of the ingress stream and is counted
+when that cycle reaches the egress stage:
+
+* corrected bits and unsatisfied checks belong to the retired position of
+  each valid egress word, header slots included (a header has no corrected
+  bits, but its row has checks);
+* a misplaced header belongs to that header, a missing header to the data
+  word at the header's place, and an idle cycle inside a frame to that idle
+  cycle;
+* a rejected packet belongs to its header.
+
+A read (opcode 3 or 4) in header ``H`` returns the counts of all events that
+belong to cycles ahead of ``H`` since the last clear or reset. Events of ``H``
+itself are not in its response. A read and clear then clears every counter,
+and ``H``'s own events are the first ones counted after the clear.
+Saturated counters stay at their maximum until cleared.
+
+The response is placed in ``H``'s own egress slot (``egr_frame`` high):
+
+.. list-table:: Response, lane ``k`` = bits ``64k+63 .. 64k``
+   :header-rows: 1
+
+   * - Bits of the lane
+     - Content
+   * - 23 .. 0
+     - corrected bits of tile ``k``
+   * - 47 .. 24
+     - unsatisfied checks of tile ``k``
+   * - 63 .. 48
+     - lane 0: alignment errors; lane 1: rejected packets; other lanes zero
+
+A header slot whose packet is not an accepted read carries zeros.
+
+Frame alignment cases
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Alignment error
+     - Chain
+     - Packet
+   * - header in place
+     - no
+     - continues, unless the cycle before had no word
+     - obeyed
+   * - first header after reset
+     - no
+     - continues, unless it is the first word
+     - obeyed
+   * - header early or late
+     - one (a late header follows a missing one, so two in all)
+     - restarts at the header
+     - obeyed
+   * - header missing
+     - one, at the data word in the header's place
+     - restarts at that word
+     -
+   * - idle cycle inside a frame
+     - one
+     - restarts at the next word
+     -
+   * - idle cycle between frames
+     - no
+     - restarts at the next word
+     -
+
+A frame length write applies to the frame whose header carries it, so the
+next header is expected after the new number of data words. After
+``rst_n`` the length returns to 1024 and the aligner unlocks, so the first
+header after the reset is taken as it comes and its packet can restore the
+length.

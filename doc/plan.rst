@@ -1,0 +1,309 @@
+Monorail-FEC specification
+==========================
+
+Monorail-FEC is the hard-decision SC-LDPC window decoder of one 400G half of an
+800G optical DSP. It takes 512 coded bits a cycle from the equalizer at
+1.0625 GHz, decodes them in eight identical tiles (``fec_tile``) and hands 512
+decoded bits a cycle to the host-side PCS at a constant latency. A 512-bit
+transmit bus crosses the decoder from west to east on its own clock. The top
+level, ``fec_decoder``, aligns frames, decodes the in-band configuration
+packets, counts errors and merges the lanes. Both levels are hardened in
+ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+The ports, registers and packet formats are given in :doc:`interface`. This
+document gives the code, the decoding rule, the latency and the physical plan.
+The reference model in ``model/fec_model.py`` implements every rule below and
+is the arbiter of bit-exactness.
+
+Code
+----
+
+Each of the eight lanes carries its own spatially coupled chain of positions.
+A position is 64 bits in four groups of 16 (lifting 16). Bit ``(g, i)`` of a
+position is bit ``16*g + i`` of the lane's 64-bit word, so group 0 is the
+least significant quarter.
+
+Position ``t`` adds the 16 checks of row ``t``. Check ``j`` of row ``t``
+covers, for each ``k`` in 0, 1, 2 and each group ``g``, the bit
+``(g, (j + S[k][g]) mod 16)`` of position ``t - k``. Every check covers 12
+bits, and bit ``(g, i)`` of position ``t`` lies in check
+``(i - S[k][g]) mod 16`` of row ``t + k`` for ``k`` = 0, 1, 2, so every bit is
+in exactly three checks (column weight 3, coupling memory 2).
+
+.. list-table:: Circulant shifts ``S[k][g]``
+   :header-rows: 1
+
+   * - ``k``
+     - ``g`` = 0
+     - 1
+     - 2
+     - 3
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 8
+     - 12
+     - 3
+   * - 2
+     - 9
+     - 3
+     - 13
+     - 7
+
+The table gives a Tanner graph without 4-cycles. Two bits share at most one
+check, which ``model/test_model.py`` confirms on an explicit graph.
+
+Frames and termination
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is one header word followed by ``L`` data words, where ``L`` is the
+frame length register (reset value 1024, range 16 to 65535). In every lane
+the header position counts as 64 known zero bits, so the chain runs straight
+through it and every data bit is in exactly three checks.
+
+The encoder places its parity as follows. In an ordinary data word, groups 0
+to 2 carry information and group 3 is chosen so that row ``t`` is satisfied
+(each check of row ``t`` holds exactly one bit of group 3 of position ``t``).
+The last data word of a frame is the tail word. Its groups 0 and 1 carry
+information, and groups 2 and 3 are solved together so that both its own row
+and the header's row are satisfied. That system has rank 31 of 32. It is
+consistent because every position of a valid chain has even parity: the sum
+of all checks of row ``t`` is the parity of positions ``t``, ``t - 1`` and
+``t - 2``, and a chain that starts from zero positions keeps all parities at
+zero. The free variable is set to zero. The code rate is 3/4 in ordinary
+data words and 1/2 in the tail word.
+
+Chain starts
+~~~~~~~~~~~~
+
+The decoder loses the chain after a reset, after any cycle without an
+accepted word (inside a frame or between frames), at a misplaced header and
+at a missing header. The next accepted word then starts a new chain and is
+marked ``pos_first`` at the tile port. Every check row that covers a position
+from before a chain start is erased: rows ``t`` and ``t + 1`` of a start
+position ``t`` are erased for their whole life in the window. An erased row
+sends erased messages to all its bits and counts no unsatisfied checks.
+Rows are never shortened.
+
+Decoding
+--------
+
+State
+~~~~~
+
+A tile holds a window of ``W`` slots (``W`` = 6, parameter ``WINDOW``,
+accepted 5 to 7). A slot holds one position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``c``
+     - 64
+     - channel bits as received (zero for a header)
+   * - ``d``
+     - 64
+     - decisions
+   * - ``r``
+     - 2 x 64
+     - reliability, 0 to 3; a bit with ``r`` = 0 is erased
+   * - ``s``
+     - 16
+     - syndrome of row ``t``
+   * - ``e1``, ``e2``
+     - 16 each
+     - at least one, and at least two, of the check's 12 bits erased
+   * - ``valid``
+     - 1
+     - the slot holds an accepted position
+   * - ``header``
+     - 1
+     - the position is a header: ``d`` = 0, ``r`` = 3, never changed
+   * - ``start``
+     - 1
+     - the position started a chain
+   * - ``erased``
+     - 1
+     - the row is erased
+
+A data bit enters with ``d = c`` and ``r = 2``. The position that retires next
+is called the oldest, and the one written last the newest.
+
+One cycle
+~~~~~~~~~
+
+A position presented at the tile port at clock edge ``e`` sits in the port
+register during the following cycle and is written into the slot of the
+oldest position at edge ``e + 1``. In each cycle:
+
+1. The oldest slot is frozen. The retire unit reads its registered state,
+   and registers ``dec_data = d``, ``dec_valid = valid``,
+   ``stat_corrected = popcount(d xor c)`` and ``stat_unsatisfied =
+   popcount(s)`` (zero for an erased row) at the end of the cycle. An invalid
+   slot gives zero data and zero counts.
+
+2. Every other valid, non-header slot runs one iteration on its 64 bits,
+   with the threshold ``T`` held in the tile's ``cfg_threshold`` register in
+   this cycle. For a bit ``b`` of position ``t`` and each ``k`` in 0, 1, 2,
+   the message from check ``j = (i - S[k][g]) mod 16`` of row ``t + k`` is:
+
+   * erased, if row ``t + k`` is not yet in the window (``t + k`` is later
+     than the newest position), or the row is erased;
+   * otherwise definite when ``e1 = 0``, or when ``e2 = 0`` and ``b`` itself
+     is erased (``r = 0``), and erased in every other case.
+
+   A definite message carries the check's syndrome bit ``s``. Let ``u`` be
+   the number of definite messages equal to 1 (unsatisfied) and ``a`` the
+   number equal to 0 (satisfied). Then:
+
+   * the bit flips when ``u >= 1`` and ``u - a >= r + T - 1``, and takes
+     ``d = not d``, ``r = 1``;
+   * else, when ``u > a``, ``r`` falls by one, stopping at 0;
+   * else, when ``a > u`` and ``r = 0``, ``r`` becomes 1;
+   * else the bit is unchanged.
+
+   All messages are formed from the state at the start of the cycle, so all
+   bits of the window update at once.
+
+3. The row of each slot except the oldest takes ``s = s xor`` (the flip
+   flags of its 12 bits). Its ``e1`` and ``e2`` are recomputed from the 12
+   new erased flags (``r = 0`` after this cycle's update). A bit of the
+   oldest position, of a retired position, of a header or of an invalid slot
+   counts as not erased. The oldest row retires unchanged.
+
+4. The new position from the port register is written into the oldest
+   slot. Its row takes its first syndrome from the XOR of its 12 bits: the
+   new channel bits for ``k = 0`` and the decisions of positions ``t - 1``
+   and ``t - 2`` after this cycle's flips for ``k = 1, 2``. Its ``e1`` and
+   ``e2`` come from the new erased flags of those bits in the same way.
+   Its flags are:
+
+   * ``start = valid and (pos_first or the previous position was not valid)``;
+   * ``erased = not valid or start or (start of position t - 1)``.
+
+   After a reset the previous position counts as not valid.
+
+Each position is written once, runs ``W - 1`` iterations and is read out in
+the cycle after its last iteration. The tile latency from the port edge to
+the ``dec_*`` edge is ``W + 1`` cycles.
+
+The rule leaves a bit unchanged when all three of its checks are satisfied
+and unerased. That case gives ``u = 0`` and ``a = 3``, and the bit is not
+erased, because every check on it has ``e1 = 0``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating changes no result and the model runs ungated. Each slot has
+gated banks for its bit state (``c``, ``d``, ``r``) and for its row (``s``,
+``e1``, ``e2``). Both enables are formed from registered state alone, so they
+meet the ICG's enable setup early in the cycle.
+
+* The bit state of slot ``t`` holds when the slot is not being written and
+  either the position is a header or is invalid, or all three rows ``t``,
+  ``t + 1`` and ``t + 2`` are in the window, not erased, and have
+  ``s = 0`` and ``e1 = 0`` in every check. By the rule above no bit of such a
+  slot changes.
+* The row of slot ``t`` holds when it is not being written and each of
+  positions ``t``, ``t - 1`` and ``t - 2`` is retired or meets the bit-state
+  condition above (the oldest slot included). No bit of the row then flips,
+  and none of its bits is erased, so ``s``, ``e1`` and ``e2`` do not change.
+
+The low-error runs of the bench compare the gated RTL against the ungated
+model, including two errors that share one check of rows in different
+positions.
+
+Error rates
+~~~~~~~~~~~
+
+The worst specified error rate at the decoder input is 1e-2 (binary
+symmetric, on data and header words alike). The peak-power workload runs at
+that rate with random pass-through data.
+
+Top level
+---------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registers
+   * - 1
+     - ingress
+     - each lane's 64 bits under its tile, ``ing_valid`` and ``ing_frame``
+   * - 2
+     - align
+     - lane delay, frame aligner state and decision, packet word moved to the middle
+   * - 3
+     - check
+     - lane delay, CRC and field decode of the packet
+   * - 4
+     - apply
+     - tile-facing lane registers, thresholds, frame length, tile control
+   * - 5
+     - tile port
+     - inside each tile
+   * - 5 + W + 1
+     - retire
+     - tile outputs
+   * - 5 + W + 2
+     - egress
+     - ``egr_*`` registers, counters
+
+A word sampled at ingress at edge ``n`` leaves egress after edge
+``n + W + 6``, so the latency is ``W + 6`` cycles (12 at ``W`` = 6). Data
+words, header slots and responses see the same latency. The lanes are
+delayed through the align and check stages so that a header position reaches
+the tiles in the same cycle as the thresholds and chain-start flags that its
+packet and its place in the frame decide.
+
+Frame aligner
+~~~~~~~~~~~~~
+
+The aligner counts accepted data words since the last header (``count``) and
+is locked once a header has been accepted since reset. For each accepted
+word:
+
+* A header is in place when the aligner is locked and ``count = L``.
+  Otherwise it is misplaced when locked (an early or late header), and not
+  counted when unlocked. Every header sets ``count`` to 0 and locks.
+* A data word at ``count = L`` while locked is a missing header. ``count``
+  keeps running, so the late header that may follow is misplaced too.
+
+Alignment errors are misplaced headers, missing headers, and idle cycles
+while locked with ``count < L`` (idle inside a frame). A cycle without an
+accepted word between frames (``count = L``) is not an error, but it still
+ends the chain. The frame period counts words, not cycles.
+
+Every accepted header is a header position in the tiles, whether in place or
+not, and its packet is obeyed if it passes its check.
+
+Parameters and sizes
+--------------------
+
+The first synthesis fixes ``W`` and the outlines, and the measured figures
+replace the estimates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - window flops per slot
+     - 304 (64 x 4 bits, 16 x 3 row bits)
+   * - tile flops
+     - 1,824 window, about 170 port and control, 513 pass-through
+   * - tile cells
+     - about 26,000
+   * - top flops
+     - about 3,300 (five 512-bit stages, counters, control)

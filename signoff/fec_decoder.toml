@@ -1,0 +1,2 @@
+include = "signoff/fec_decoder.limits.toml"
+design = "designs/fec_decoder.json"

@@ -1,0 +1,2 @@
+include = "signoff/fec_tile.limits.toml"
+design = "designs/fec_tile.json"
