@@ -288,6 +288,140 @@ ends the chain. The frame period counts words, not cycles.
 Every accepted header is a header position in the tiles, whether in place or
 not, and its packet is obeyed if it passes its check.
 
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk`` and ``tx_clk``
+     - Purpose
+   * - ``func``
+     - 0 (case analysis)
+     - 941 ps each
+     - mission mode
+   * - ``shift``
+     - 1 (case analysis)
+     - 5000 ps each
+     - scan shift at 200 MHz
+
+The decoder clock is 1.0625 GHz (941.18 ps) and the transmit clock is
+1.0625 GHz with 100 ppm of tolerance, so its fastest period is 941.08 ps. Both
+are constrained at 941 ps. Setup uses 28 ps of uncertainty and hold 8 ps.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation early and late on cells and nets.
+
+``clk`` and ``tx_clk`` share no path in either mode, so the design has no
+clock-domain crossing and the constraints declare no relation between them.
+A path added between them later must get ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` and a crossing entry.
+
+Both resets are synchronous and are timed as inputs, because ASAP7 has no
+scan flop with an asynchronous reset. Clocks, resets and ``scan_en`` are
+never registered at a boundary, and every port-facing valid flop is cleared
+by the raw reset port, so the word in the first cycle after a reset is
+accepted. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+``fec_clock_gate``, with their test enable on ``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the design
+     - Left inside at 941 ps
+   * - ingress input
+     - 40%, 376 ps
+     - 565 ps
+   * - egress output
+     - 50%, 471 ps
+     - 471 ps
+   * - pass-through input and output
+     - 45%, 423 ps
+     - 518 ps
+   * - tile ports (decoder and pass-through), max
+     - 50%, 471 ps
+     - 471 ps
+   * - tile inputs, min
+     - 0 ps
+     - hold met inside the tile
+   * - every port in shift mode
+     - 40% of 5000 ps
+     - 3000 ps
+
+Every top-to-tile and tile-to-top hop is flop to flop, because every tile
+port is registered inside the tile. The longest path of the design is the
+iteration loop inside the tile: row flops, syndrome broadcast, coupling wire,
+message, bit rule, flip flag, coupling wire back, the 13-input XOR or the
+erasure threshold logic, and the row flops again. It cannot be pipelined,
+because each cycle runs one whole iteration, so it is kept short by the
+broadcast structure and the folded band order.
+
+Floorplan
+---------
+
+Tile. The ``W`` slots are horizontal bands stacked from south to north, each
+with its row beside its bits. Slots up to two apart on the ring are coupled,
+so the bands are folded (from the south, slot 0, 5, 1, 4, 2, 3 for ``W`` = 6
+and 0, 6, 1, 5, 2, 4, 3 for ``W`` = 7). No coupling wire then spans more than
+four bands. Coupling runs vertically on M3 and M5. The 513 pass-through
+wires run horizontally on M4 and M6, with their flops in a column along the
+west edge and straight wires to the east pins, which lie at the heights of
+the west pins. Window control sits in the middle of the band stack, and the
+retire unit and port registers along the south edge, next to the decoder
+ports. Signals use M1 to M6. The core is sized at 52% utilization from the
+synthesized area with an aspect ratio (height to width) of 1.8.
+
+Top. The eight tiles stand in one row, unmirrored, with 10 um channels
+between them and 5 um to the west and east edges. The top logic is a strip
+along the south edge. Each lane's ingress, delay and egress registers and its
+counters sit under their tile, and the aligner, packet engine and control
+delay in the middle. Lane ``k``'s ingress and egress pins lie on the south
+edge under tile ``k``. The pass-through pins of the top line up with tile 0's
+west pins and tile 7's east pins, and the 5 um west of tile 0 holds any hold
+cells that the ``tx_in`` paths need. Signals use M1 to M7, and M7 over the
+tiles is left to their power pins.
+
+Clock trees
+-----------
+
+Each tile has a ``clk`` tree over its window and a ``tx_clk`` tree over the
+west column of pass-through flops. The top's ``clk`` tree is built so that
+each tile's clock pin leads the top's own flops by the tile's insertion
+delay, which keeps hold on the short top-to-tile hops. The ``tx_clk`` trees of
+neighbouring tiles must be balanced, because a pass-through hop spans one
+tile.
+
+Power grid and IR drop
+----------------------
+
+The tile grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
+its power pins. The top grid has M8 and M9 straps over the whole die, with M8
+at a pitch of at most 10 um over the tiles so that each tile's M7 pins are fed
+along their length. Supply enters from a VDD/VSS bump checkerboard at 45 um
+pitch over the decoder. An M9 strap runs through every bump site, and each
+bump is given to sign-off as feed points along that strap under its pad.
+
+The limit is 3% per rail at 1.25 times the peak-workload power, which is
+2.4% at the workload's own power. The drops of the two levels add, so the
+tile takes 0.4% and the top 2.0%. In a checkerboard at 45 um pitch, bumps of
+one rail lie 64 um apart on the diagonal, and most of the drop is the
+spreading from them.
+
+Test
+----
+
+Every flop is on a scan chain, and each chain stays in one clock domain.
+Synthesis maps flops to DFFHQN, and a scripted step swaps each for SDFH and
+stitches the chains in placement order. A tile has four decoder-domain
+chains of about 500 flops and one transmit chain of 513. The top links each
+tile's chains with its own flops into 16 decoder-domain chains and four
+transmit chains of at most 1,400 flops.
+
 Parameters and sizes
 --------------------
 

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument (``tb/fec_decoder_tb.sv``
+and ``tb/fec_tile_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two channel errors share one check of row ``t`` (one bit in position
+       ``t``, one in ``t - 1``). The row reads satisfied, so gating slot
+       ``t`` on its own row alone freezes the shared check and one error is
+       never corrected. The same holds with the second error in ``t - 2``.
+     - serious
+     - A slot's bit state holds only when all three rows on its bits are
+       satisfied and unerased, and its row only when the three positions it
+       covers hold. Enables come from flops, never during a write. The model
+       runs ungated.
+     - ``gating``, ``tile_gating`` (gated RTL against the ungated model);
+       the model's gated-mode test
+   * - R2
+     - Without termination the last data word's bits lie in one check, and a
+       single error there is never corrected.
+     - serious
+     - The header is 64 known zero bits in every lane, the chain runs through
+       it, and the tail word satisfies the header's row.
+     - ``termination``
+   * - R3
+     - A 4-bit erasure count updated by adders lengthens the iteration loop
+       to 950 to 1,070 ps against 913 ps.
+     - serious
+     - The count saturates at two, kept as two flags recomputed by threshold
+       logic from the 12 new erased flags.
+     - loop timed from Liberty at SS before ``W`` was fixed; placed timing at
+       SS (runs/)
+   * - R4
+     - One header word a frame lowers the coded rate below 544 Gb/s unless
+       frames are very long, and a 1 ps timescale rounds the half period.
+     - serious
+     - The figure counts 512 bits times the words carried per cycle, header
+       words included, in cycles, with ``ing_valid`` high in every cycle. The
+       coded rate is printed beside it.
+     - ``workload`` (``FIGURE throughput_gbps``) and the goal
+       ``bench_throughput_gbps``
+   * - R5
+     - An idle word inside a frame or a reset in mid-frame leaves the next
+       word coupled to the wrong slots, so correct bits are flipped.
+     - serious
+     - Any cycle without an accepted word ends the chain. The next word
+       starts a new chain and every row that covers a position from before
+       the start is erased.
+     - ``idle``, ``reset``, ``tile_reset``, ``tile_mixed``
+   * - R6
+     - Registered reset ports drop the first word after a reset, and a
+       registered ``scan_en`` would close clock gates at random in shift.
+     - serious
+     - Clocks, resets and ``scan_en`` are never registered at a boundary.
+       Port-facing valid flops are cleared by the raw reset port.
+     - ``reset``, ``tx_reset``, ``tile_reset`` (a word in the first cycle
+       after each reset)
+   * - R7
+     - ``clk`` and ``tx_clk`` share no path, so a clock group matches nothing
+       and fails the exceptions check.
+     - serious
+     - No relation is declared between the clocks.
+     - ``signoff run --early`` at both levels (sdc, constrained, exceptions)
+   * - R8
+     - Ternary messages sent per edge put about 1,750 wires across the
+       busiest band cut, 75% of the vertical tracks.
+     - serious
+     - Rows broadcast syndrome and two erasure flags, and bits form their
+       messages at their own end, about 55% of the tracks.
+     - tile global-route congestion at the middle cuts on every run (runs/)
+   * - R9
+     - Top scan chains of 1,136 to 1,360 flops exceed a cap of 1,100.
+     - minor
+     - The cap is 1,400 flops, derived from the real count.
+     - ``scripts/check_floorplan.tcl`` and the scan shift simulation
+   * - R10
+     - A threshold write lands on the previous frame's positions for a number
+       of iterations that depends on ``W`` and the pipeline depth.
+     - minor
+     - The write takes effect for every slot of every tile in one stated
+       cycle, the cycle in which the header position is written into the
+       window, and the model does the same.
+     - ``packets``, ``tile_mixed``
+   * - R11
+     - A top-to-tile hop of 10 to 30 um has about 50 ps of minimum delay at
+       FF against up to 98 ps of clock lag in the tile, and ``tx_in`` enters
+       tile 0 with no top register.
+     - minor
+     - The top's clock tree leads each tile's clock pin by the tile's
+       insertion delay, tile inputs have a minimum budget of 0 ps, and room
+       for hold cells is left west of tile 0.
+     - flat timing at FF across both levels (not yet run)
+   * - R12
+     - One feed point per bump overstates the top's IR drop (about 2.2%
+       against 1.05%).
+     - minor
+     - An M9 strap runs through every bump site and each bump is fed as
+       points along it under the pad. The limit is split 0.4% to the tile and
+       2.0% to the top.
+     - ``signoff run`` ir at both levels (not yet run)
+   * - S1
+     - Header words are not protected by the code, so at 0.1% input errors
+       40% of headers hold an error, and one wrong bit can turn a read into a
+       write or change the value written.
+     - serious
+     - Every packet carries a CRC-16 over its fields. A packet that fails
+       the CRC or names an invalid opcode, address or length is ignored and
+       counted as rejected.
+     - ``packets`` (headers with bit errors), ``workload`` (1e-2 on headers)
+   * - S2
+     - An idle cycle between two frames leaves the header's row coupled to
+       the idle slot if the ring advances, or breaks constant latency if it
+       stalls.
+     - serious
+     - Any cycle without an accepted word ends the chain, between frames too,
+       and the header period counts words.
+     - ``idle`` (gaps of 1 to ``W`` + 1 cycles)
+   * - S3
+     - A header reaches the tiles one cycle after its capture, before its
+       packet could be decoded and its threshold distributed across the die.
+     - serious
+     - The lanes are delayed by the align and check stages, so the header,
+       its threshold and its chain-start flag reach the tiles together. The
+       latency is ``W + 6`` cycles.
+     - every top run (latency and threshold cycle in the vectors)
+   * - S4
+     - The frame to which a new frame length applies is not defined, and
+       after a reset the next header is misplaced.
+     - minor
+     - A length write applies to the frame whose header carries it, packets
+       in misplaced headers are obeyed, the minimum length is 16, and the
+       aligner unlocks at reset so the next header restores the length.
+     - ``packets``, ``reset``

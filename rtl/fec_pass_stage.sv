@@ -1,0 +1,22 @@
+module fec_pass_stage (
+  input  logic         tx_clk,
+  input  logic         tx_rst_n,
+  input  logic [511:0] tx_in_data,
+  input  logic         tx_in_valid,
+  output logic [511:0] tx_out_data,
+  output logic         tx_out_valid
+);
+
+  always_ff @(posedge tx_clk) begin
+    tx_out_data <= tx_in_data;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      tx_out_valid <= 1'b0;
+    end else begin
+      tx_out_valid <= tx_in_valid;
+    end
+  end
+
+endmodule
