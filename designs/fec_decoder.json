@@ -61,7 +61,10 @@
       "+test=tx_reset",
       "+test=idle",
       "+test=align",
-      "+test=packets"
+      "+test=packets",
+      "+test=counters",
+      "+test=thresholds",
+      "+test=lengths"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,8 @@
   "more_resets": [{"port": "tx_rst_n", "active": "low", "sync": true}],
   "bench": {"top": "fec_tile_tb", "files": ["tb/fec_tile_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=tile_workload", "+test=tile_gating", "+test=tile_reset", "+test=tile_mixed"]},
+            "plusargs": ["+test=tile_workload", "+test=tile_gating", "+test=tile_reset", "+test=tile_mixed",
+                         "+test=tile_thresholds", "+test=tile_erasures", "+test=tile_sparse"]},
   "spec": "doc/plan.rst",
   "model": "model/fec_model.py",
   "macros": [],

@@ -95,8 +95,8 @@ Decoding
 State
 ~~~~~
 
-A tile holds a window of ``W`` slots (``W`` = 6, parameter ``WINDOW``,
-accepted 5 to 7). A slot holds one position:
+A tile holds a window of ``W`` slots (``W`` = 5, parameter ``WINDOW``,
+accepted 5 to 7, chosen at the first synthesis as described under Sizes). A slot holds one position:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ Pipeline
      - ``egr_*`` registers, counters
 
 A word sampled at ingress at edge ``n`` leaves egress after edge
-``n + W + 6``, so the latency is ``W + 6`` cycles (12 at ``W`` = 6). Data
+``n + W + 6``, so the latency is ``W + 6`` cycles (11 at ``W`` = 5). Data
 words, header slots and responses see the same latency. The lanes are
 delayed through the align and check stages so that a header position reaches
 the tiles in the same cycle as the thresholds and chain-start flags that its
@@ -366,9 +366,9 @@ Floorplan
 
 Tile. The ``W`` slots are horizontal bands stacked from south to north, each
 with its row beside its bits. Slots up to two apart on the ring are coupled,
-so the bands are folded (from the south, slot 0, 5, 1, 4, 2, 3 for ``W`` = 6
-and 0, 6, 1, 5, 2, 4, 3 for ``W`` = 7). No coupling wire then spans more than
-four bands. Coupling runs vertically on M3 and M5. The 513 pass-through
+so the bands are folded (from the south, slot 0, 4, 1, 3, 2 for ``W`` = 5,
+0, 5, 1, 4, 2, 3 for 6 and 0, 6, 1, 5, 2, 4, 3 for 7). No coupling wire then
+spans more than four bands. Coupling runs vertically on M3 and M5. The 513 pass-through
 wires run horizontally on M4 and M6, with their flops in a column along the
 west edge and straight wires to the east pins, which lie at the heights of
 the west pins. Window control sits in the middle of the band stack, and the

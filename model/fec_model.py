@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 # code
-WINDOW = 6
+WINDOW = 5
 LANES = 8
 LIFTING = 16
 GROUPS = 4

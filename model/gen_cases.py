@@ -266,6 +266,103 @@ def tile_mixed():
     return run_tile("tile_mixed", cycles, 5e-3, 404)
 
 
+def noise(rng, rate):
+    return tuple(bit for bit in range(POSITION_BITS) if rng.random() < rate)
+
+
+def tile_thresholds():
+    rng = random.Random(505)
+
+    # every threshold for a whole frame at a moderate rate
+    cycles = reset_cycles()
+    for frame in range(24):
+        cycles += tile_frames(1, 48, threshold=frame % 4)
+
+    # T = 0 at a high rate, so that most bits flip and the counts are large
+    for cycle in tile_frames(8, 48, threshold=0):
+        if cycle.kind == "data":
+            cycle.flips = noise(rng, 0.05)
+        cycles.append(cycle)
+
+    # a new threshold in every cycle
+    for cycle in tile_frames(10, 48):
+        cycle.threshold = rng.randrange(4)
+        if cycle.kind == "data" and rng.random() < 0.3:
+            cycle.flips = noise(rng, 0.02)
+        cycles.append(cycle)
+    return run_tile("tile_thresholds", cycles, 5e-3, 505)
+
+
+def tile_erasures():
+    rng = random.Random(606)
+    cycles = reset_cycles()
+
+    # T = 3 lets bits fall to erased instead of flipping, and short spans of the
+    # other thresholds then act on erased bits and erased checks
+    while len(cycles) < 6000:
+        frame = tile_frames(1, rng.randrange(24, 64))
+        rate = rng.choice((0.02, 0.05, 0.1, 0.5))
+        for cycle in frame:
+            if cycle.kind == "data":
+                cycle.flips = noise(rng, rate)
+        cycles += frame
+    index = RESET_CYCLES
+    while index < len(cycles):
+        span = rng.randrange(1, 12)
+        value = 3 if rng.random() < 0.6 else rng.randrange(3)
+        for cycle in cycles[index:index + span]:
+            cycle.threshold = value
+        index += span
+    return run_tile("tile_erasures", cycles, 0.0, 606)
+
+
+def tile_sparse():
+    rng = random.Random(707)
+    cycles = reset_cycles() + tile_frames(300, 40)
+
+    # The ring moves one slot per cycle, so events 13 cycles apart visit every slot phase.
+    for event, index in enumerate(range(60, len(cycles) - 60, 13)):
+        if any(cycle.kind != "data" for cycle in cycles[index - 2:index + 2]):
+            continue
+        kind = event % 8
+        check = rng.randrange(16)
+        if kind in (0, 1):
+            # isolated error, then the same with a chain start right after it
+            cycles[index].flips = (rng.randrange(POSITION_BITS),)
+            if kind == 1:
+                cycles[index + 1].first = True
+        elif kind in (2, 3, 4):
+            # two errors sharing one check of row t, from t - 1 or t - 2
+            distance = 1 if kind == 2 else 2
+            newer, older = shared_check_pair(distance, check, rng.randrange(4), rng.randrange(4))
+            cycles[index].flips = (newer,)
+            cycles[index - distance].flips = (older,)
+            if kind == 4:
+                cycles[index + 1].first = True
+        elif kind == 5:
+            # error in a chain start, whose own row and the next are erased
+            cycles[index].first = True
+            cycles[index].flips = (rng.randrange(POSITION_BITS),)
+        elif kind == 6:
+            # error in the word after a chain start
+            cycles[index - 1].first = True
+            cycles[index].flips = (rng.randrange(POSITION_BITS),)
+        else:
+            # error right before an idle cycle, and one right after it
+            cycles[index].flips = (rng.randrange(POSITION_BITS),)
+            cycles[index + 1] = Cycle("idle", garbage=True)
+            cycles[index + 2].flips = (rng.randrange(POSITION_BITS),)
+
+    # resets in mid-traffic, with errors in flight, leave stale rows behind
+    for start in range(1500, len(cycles) - 100, 1700):
+        for index in range(start - 6, start):
+            if cycles[index].kind == "data":
+                cycles[index].flips = (rng.randrange(POSITION_BITS),)
+        for index in range(start, start + 1 + start % 3):
+            cycles[index].rst_n = 0
+    return run_tile("tile_sparse", cycles, 1e-4, 707)
+
+
 # top runs
 
 def encode_top(cycles, error_rate, seed, header_errors):
@@ -559,8 +656,96 @@ def packets():
     return run_top("packets", cycles, 1e-2, 88)
 
 
-TILE_RUNS = (tile_workload, tile_gating, tile_reset, tile_mixed)
-TOP_RUNS = (workload, gating, termination, reset, tx_reset, idle, align, packets)
+def random_packet(rng):
+    # one packet of every kind, accepted or rejected, with the reads left out
+    choice = rng.randrange(8)
+    if choice == 0:
+        return make_packet(OPCODE_NONE, rng.randrange(16), rng.getrandbits(16), rng.getrandbits(24))
+    if choice == 1:
+        return make_packet(OPCODE_THRESHOLD, rng.choice((rng.randrange(8), 15)), rng.getrandbits(16))
+    if choice == 2:
+        return make_packet(OPCODE_THRESHOLD, rng.randrange(8, 15), rng.getrandbits(16))
+    if choice == 3:
+        return make_packet(OPCODE_LENGTH, rng.randrange(16), rng.randrange(16, 1 << 16))
+    if choice == 4:
+        return make_packet(OPCODE_LENGTH, rng.randrange(16), rng.randrange(16))
+    if choice == 5:
+        return make_packet(rng.randrange(5, 16), rng.randrange(16), rng.getrandbits(16), rng.getrandbits(24))
+    packet = make_packet(rng.randrange(5), rng.randrange(16), rng.getrandbits(16), rng.getrandbits(24))
+    bits = rng.sample(range(POSITION_BITS), 1 if choice == 6 else rng.randrange(2, 5))
+    return flip_bits(packet, bits)
+
+
+def counters():
+    rng = random.Random(99)
+    length = 20
+    cycles = reset_cycles() + top_frame(length_packet(length), length)
+    cycles += top_frame(READ_CLEAR, length)
+
+    # Headers back to back are each misplaced, so both event counters climb by
+    # hundreds in a short run and every packet kind passes the check stage.
+    for burst in (700, 500):
+        cycles += [Cycle("header", packet=random_packet(rng)) for _ in range(burst)]
+        cycles += top_frame(length_packet(length), length)
+        cycles += top_frame(READ, length)
+        cycles += top_frame(threshold_packet(15, 2), length)
+
+    cycles += top_frame(READ_CLEAR, length)
+    cycles += top_frame(READ, length)
+    cycles += flush()
+    return run_top("counters", cycles, 1e-3, 99)
+
+
+def thresholds():
+    rng = random.Random(111)
+    length = 20
+    cycles = reset_cycles() + top_frame(length_packet(length), length)
+
+    # every tile takes every threshold in turn, at a rate where they decode apart
+    for frame in range(40):
+        if frame % 10 == 9:
+            packet = threshold_packet(15, rng.randrange(4))
+        elif frame % 5 == 4:
+            packet = READ if frame % 3 else READ_CLEAR
+        else:
+            packet = threshold_packet(frame % 8, (frame // 8 + frame) % 4)
+        cycles += top_frame(packet, length)
+    cycles += top_frame(READ, length)
+    cycles += flush()
+    return run_top("thresholds", cycles, 1e-2, 111)
+
+
+def lengths():
+    cycles = reset_cycles()
+
+    # the reset length of 1024, then 1023 with the low ten bits of the register set
+    cycles += top_frame(NOOP, 1024)
+    cycles += top_frame(length_packet(1023), 1023)
+
+    # short lengths, each for two frames
+    for length in (16, 17, 31, 33, 64, 100, 127, 129, 255):
+        cycles += top_frame(length_packet(length), length)
+        cycles += top_frame(READ, length)
+
+    # long lengths, each ended by an early header
+    cycles += top_frame(length_packet(0xF810), 40)
+    cycles += top_frame(length_packet(0x0812), 18)
+
+    # an idle cycle one word before the end of a frame, and idle cycles between frames
+    cycles += top_frame(length_packet(18), 17) + [Cycle("idle"), Cycle("data")]
+    cycles += top_frame(READ, 18) + [Cycle("idle"), Cycle("idle")]
+    cycles += top_frame(READ_CLEAR, 18)
+
+    # a length write in a late header, then missing headers at the new length
+    cycles += top_frame(NOOP, 26)
+    cycles += top_frame(length_packet(30), 65)
+    cycles += top_frame(READ, 30)
+    cycles += flush()
+    return run_top("lengths", cycles, 1e-3, 122)
+
+
+TILE_RUNS = (tile_workload, tile_gating, tile_reset, tile_mixed, tile_thresholds, tile_erasures, tile_sparse)
+TOP_RUNS = (workload, gating, termination, reset, tx_reset, idle, align, packets, counters, thresholds, lengths)
 
 
 def main(arguments):

@@ -153,7 +153,7 @@ class TileTests(unittest.TestCase):
     def test_two_errors_sharing_one_check(self):
         words = chain(1, 24)
         t = 16
-        uncorrected = set()
+        uncorrected = {}
         for distance in (1, 2):
             for check in range(LIFTING):
                 for newer, older in itertools.product(range(GROUPS), repeat=2):
@@ -164,11 +164,30 @@ class TileTests(unittest.TestCase):
                     gated, tile = run_tile(words, errors, gated=True)
                     ungated, _ = run_tile(words, errors)
                     self.assertEqual(gated, ungated)
-                    if residual_errors(words, ungated):
-                        uncorrected.add((distance, newer, older))
+                    left = residual_errors(words, ungated)
+                    if left:
+                        uncorrected.setdefault((distance, newer, older), set()).add(left)
 
-        # at W = 6 the rule leaves a group 0 and group 3 pair of t and t - 1 uncorrected
-        self.assertEqual(uncorrected, {(1, 0, 3), (1, 3, 0)})
+        # at W = 5 a group 0 and group 3 pair of t and t - 1 keeps both errors, in every check
+        self.assertEqual(uncorrected, {(1, 0, 3): {2}, (1, 3, 0): {2}})
+
+    def test_two_errors_at_window_six(self):
+        words = chain(1, 24)
+        uncorrected = {}
+        for distance in (1, 2):
+            for check in (0, 5, 11):
+                for newer, older in itertools.product(range(GROUPS), repeat=2):
+                    errors = {
+                        16: (int(BITS_OF_CHECK[0][check][newer]),),
+                        16 - distance: (int(BITS_OF_CHECK[distance][check][older]),),
+                    }
+                    outputs, _ = run_tile(words, errors, window=6)
+                    left = residual_errors(words, outputs)
+                    if left:
+                        uncorrected.setdefault((distance, newer, older), set()).add(left)
+
+        # one more iteration corrects one error of the pair
+        self.assertEqual(uncorrected, {(1, 0, 3): {1}, (1, 3, 0): {1}})
 
     def test_two_errors_at_window_seven(self):
         words = chain(1, 24)

@@ -21,7 +21,7 @@ module fec_decoder (
 );
 
   // must equal the default WINDOW of fec_tile, which is never overridden here
-  localparam int WINDOW = 6;
+  localparam int WINDOW = 5;
   localparam int LANES = 8;
 
   logic [15:0]            frame_length;

@@ -1,7 +1,7 @@
 module fec_tile
   import fec_code_pkg::*;
 #(
-  parameter int WINDOW = 6
+  parameter int WINDOW = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
