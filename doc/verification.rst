@@ -1,0 +1,161 @@
+Verification
+============
+
+The reference model (``model/fec_model.py``) is cycle-accurate at the ports of
+both levels and runs ungated. ``model/gen_cases.py`` writes every vector run
+in ``tests/cases/`` from it, and two self-checking benches replay them: the
+top bench ``tb/fec_decoder_tb.sv`` and the tile bench ``tb/fec_tile_tb.sv``.
+Each bench compares every output in every cycle after the first reset edge,
+and checks the pass-through against its own queue of random words on an
+independent ``tx_clk``. ``python3 -m unittest discover model`` runs the
+model's own tests.
+
+Runs
+----
+
+.. list-table:: Top bench (``+test=``)
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - ``ing_valid`` high in every cycle at the worst specified error rate
+       (1e-2 on data and headers), random pass-through data; prints
+       ``FIGURE throughput_gbps``
+   * - ``gating``
+     - 1e-4 with isolated errors and two-error shared-check cases
+   * - ``termination``
+     - single errors in the last and second-to-last data words of frames
+   * - ``reset``
+     - ``rst_n`` alone in mid-frame, for several cycles and for one, with a
+       word in the first cycle after each reset
+   * - ``tx_reset``
+     - ``tx_rst_n`` alone in mid-traffic, for four cycles and for one
+   * - ``idle``
+     - an idle cycle inside a frame, gaps of 1 to ``W`` + 1 cycles between
+       frames, an idle cycle right after a header
+   * - ``align``
+     - headers early, late and missing, and recovery
+   * - ``packets``
+     - threshold writes between errored frames, reads and read-and-clear
+       meeting increments, packets with bit errors, bad opcode, address and
+       length, a length change applying to its own frame
+   * - ``counters``
+     - long runs of back-to-back headers with random packets of every kind
+   * - ``thresholds``
+     - every tile takes every threshold in turn, and broadcasts, at 1e-2
+   * - ``lengths``
+     - the reset length, short and long lengths, late and missing headers
+       after a length write
+
+.. list-table:: Tile bench (``+test=``)
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``tile_workload``
+     - a position in every cycle at 1e-2
+   * - ``tile_gating``
+     - 1e-4 with two-error shared-check cases
+   * - ``tile_reset``
+     - ``rst_n`` and ``tx_rst_n`` each alone in mid-traffic, and for one cycle
+   * - ``tile_mixed``
+     - threshold changes, headers, chain starts and invalid gaps
+   * - ``tile_thresholds``
+     - every threshold for a whole frame, 0 at 5e-2 for large counts, then a
+       new threshold in every cycle
+   * - ``tile_erasures``
+     - threshold 3 at 2e-2 to 0.5, so that many bits are erased
+   * - ``tile_sparse``
+     - isolated errors and shared-check pairs in every slot phase, errors at
+       chain starts and next to idle cycles, resets with errors in flight
+
+Decoding figures
+----------------
+
+Measured on the model with one tile, frames of 64 data words and the reset
+threshold of 2, at ``W`` = 5 (``W`` = 6 in brackets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input error rate
+     - Output error rate
+     - Bit banks held
+     - Row banks held
+   * - 1e-2
+     - 4.2e-3 (4.1e-3)
+     - 10.5% (18.4%)
+     - 9.8% (17.2%)
+   * - 1e-4
+     - 0 in 61,000 positions
+     - 39.7% (49.7%)
+     - 39.7% (49.7%)
+
+The newest two slots and the slot being written never hold, so at ``W`` = 5
+at most two fifths of the bank-cycles can be held. At the worst specified
+rate about a tenth of the banks still hold, so the peak-power workload is the
+measured activity of the ``workload`` run and not a design with every gate
+open.
+
+Two errors that share a check of positions ``t`` and ``t - 1``, with one in
+group 0 and the other in group 3, are not corrected at ``W`` = 5 (both stay),
+in all 16 checks. ``W`` = 6 leaves one of the two and ``W`` = 7 corrects
+both. All placements across ``t`` and ``t - 2`` are corrected. The model's
+tests assert exactly these sets.
+
+Mutants
+-------
+
+At the top, the tile's modules are kept free of mutants, because the tile is
+a hardened block with its own configuration and its own draw. The top
+catches 30 of 30 mutants over all modules and 20 of 20 in control logic.
+
+The tile catches 29 of 30 over all modules and 13 of 20 in control logic,
+against a bar of 70%, so ``fec_tile:mutants`` stands in ``signoff/pending``.
+Each of the seven control survivors, and the one left in the first draw,
+changes no output, and the tool's proof stayed undecided on them. The
+arguments use one property of the rule: when two of a position's rows are
+present, not erased and clear (``s = 0`` and ``e1 = 0`` in every check), none
+of its bits is erased, every bit sees ``a >= 2`` and ``u <= 1``, and no bit
+flips, falls or rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``fec_check_row.sv`` line 87, ``~|erased_one`` inverted (slot 2)
+     - closes a gate only where the other two rows are really clear, so by
+       the property nothing would change; elsewhere it gates less
+   * - ``fec_check_row.sv`` line 87, ``~|erased_one`` stuck at 1 (slot 2)
+     - as above
+   * - ``fec_window_control.sv`` line 63, ``row_clear[3]`` inverted
+     - a position holds on slot 3's row only when its other two rows are
+       really clear; where slot 3's row is clear it gates less
+   * - ``fec_window_control.sv`` line 63, ``~erased`` stuck at 1
+     - each row of a held position is erased or really clear; with one clear
+       row no bit is erased and ``u = 0``, with none ``u = a = 0``
+   * - ``fec_window_control.sv`` line 64, ``header | ~valid`` stuck at 0
+     - headers and invalid slots reload their unchanged state: gates less
+   * - ``fec_window_control.sv`` line 64, ``quiet_row[q] & quiet_row[NEXT]``
+       stuck at 0
+     - only headers and invalid slots hold: gates less
+   * - ``fec_window_control.sv`` line 66, row-enable term stuck at 0
+     - row gates never close: gates less
+   * - ``fec_window_control.sv`` line 66, ``oldest[4]`` stuck at 0
+     - slot 0's row gate opens when slot 4 is the oldest: gates less
+
+The mutated bench binaries were also run on 51 extra random runs of 5,000
+cycles (resets, gaps, thresholds and rates from 1e-4 to 0.5), and none of
+these mutants failed one.
+
+Known gaps
+----------
+
+* The 24-bit and 16-bit counters are not driven to saturation by any bench
+  run, since that needs 64,000 cycles or more.
+* Bit 6 of ``stat_corrected`` is set only by a count of 64, which no short
+  run reaches.
+* The aligner's count above 1,024 words is reached only by the ``lengths``
+  run's long frames, and its wrap beyond 65,535 is not tested.
