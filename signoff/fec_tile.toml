@@ -1,6 +1,32 @@
 include = "signoff/fec_tile.limits.toml"
 design = "designs/fec_tile.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_tile_shift.sdc"]
+
+# tile ports, half the period outside the tile in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "tx_scan_in*", "tx_scan_out*"]

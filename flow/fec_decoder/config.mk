@@ -1,0 +1,63 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_FLOW := $(PROJECT_ROOT)/flow/fec_decoder
+
+export PLATFORM = asap7
+export DESIGN_NAME = fec_decoder
+export DESIGN_NICKNAME = fec_decoder
+
+# The tile's own files are left out, so that its instances resolve to the Liberty view. Read as a black box
+# from its RTL, the tile would carry its local parameters, which the Liberty cell lacks.
+DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(1).json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(shell $(call DESIGN_FILES,fec_tile)),$(shell $(call DESIGN_FILES,fec_decoder))))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fec_decoder_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# tile views, written from the tile's placed database
+export VIEWS_DIR ?= $(PROJECT_ROOT)/build/fec_decoder/views
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/fec_tile.lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/fec_tile_slow.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/fec_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/fec_tile_fast.lib
+
+# The south strip, three steps of the tile grid, holds about 1,900 um2 of top cells in under a tenth of its
+# area, which leaves room for repair, hold buffers and the clock tree.
+export TILE_CHANNEL = 10
+export TILE_EDGE = 5
+export STRIP_HEIGHT = 25.92
+export NORTH_MARGIN = 2
+export CORE_MARGIN = 1.08
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export TILE_HALO = 1.08
+export MACRO_ROWS_HALO_X = $(TILE_HALO)
+export MACRO_ROWS_HALO_Y = $(TILE_HALO)
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export BUMP_PITCH = 45
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
+export PLACE_DENSITY = 0.55
+
+# M8 and M9 have no resistance in the platform, and the final report's drop analysis stops without it
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,65 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+
+TOP_WORK ?= $(CURDIR)/$(BUILD)/fec_decoder
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/$(TOP_VARIANT)
+TOP_VIEWS = $(TOP_WORK)/views
+
+# The platform sets DONT_USE_CELLS after the design's configuration is read, so the list goes on make's
+# command line. DFFHQx4 is added because it has no scan twin.
+TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fec_decoder/config.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) VIEWS_DIR=$(TOP_VIEWS) NUM_CORES=4 \
+  DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)'
+
+# tile views from the newest placed tile database
+TILE_PLACED ?= $(firstword $(shell ls -t $(wildcard $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_place.odb \
+  $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_5_place_dp.odb \
+  $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.odb) /dev/null 2>/dev/null))
+TILE_VIEW_SDC ?= constraints/fec_tile_func.sdc
+
+.PHONY: top-views top-synth top-floorplan top-global-place top-place top-bump-map top-check top-image
+
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,fec_tile.lef fec_tile_slow.lib fec_tile_typical.lib fec_tile_fast.lib)
+
+top-views: $(TOP_VIEW_FILES)
+
+# one corner in each session, since with several loaded every view takes the slow clock-to-output
+$(TOP_VIEW_FILES) &: $(TILE_PLACED) $(wildcard constraints/fec_tile_*.sdc) flow/fec_decoder/tile_views.tcl
+	@test -f "$(TILE_PLACED)" || { echo "no placed tile database under $(BUILD)/fec_tile"; exit 1; }
+	mkdir -p $(TOP_VIEWS)
+	for corner in typical slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) TILE_ODB=$(TILE_PLACED) TILE_SDC=$(TILE_VIEW_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_splash -threads 4 -exit flow/fec_decoder/tile_views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || \
+	  { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+top-synth: top-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-views
+	$(TOP_ORFS) floorplan
+
+top-global-place: top-views
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: top-views
+	$(TOP_ORFS) place
+
+# feed points of the package bumps, for signoff's power sources, at the pitch that the grid was built for
+TOP_BUMP_PITCH := $(shell sed -n 's/^export BUMP_PITCH = //p' flow/fec_decoder/config.mk)
+
+top-bump-map: top-floorplan
+	BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_MAP=signoff/fec_decoder.power.toml \
+	  openroad -no_splash -exit -db $(TOP_RESULTS)/2_floorplan.odb scripts/bump_map.tcl
+
+top-check: top-place
+	openroad -no_splash -exit -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/check_floorplan.tcl
+
+# layout picture of the placed top; the GUI needs a display, here a virtual one
+top-image: top-place
+	IMAGE=runs/fec_decoder_place.png xvfb-run -a openroad -no_splash -gui -no_settings \
+	  -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/image.tcl
