@@ -1,5 +1,27 @@
-include = "signoff/fec_decoder.limits.toml"
+include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.power.toml"]
 design = "designs/fec_decoder.json"
+
+[vars]
+views = "build/fec_decoder/views"
+
+[files]
+synth = "build/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v"
+odb = "build/fec_decoder/results/asap7/fec_decoder/base/6_final.odb"
+gds = "build/fec_decoder/results/asap7/fec_decoder/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_decoder_shift.sdc"]
+
+[[macro]]
+name = "fec_tile"
+lef = "$views/fec_tile.lef"
+lib = { slow = "$views/fec_tile_slow.lib", typical = "$views/fec_tile_typical.lib", fast = "$views/fec_tile_fast.lib" }
+gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

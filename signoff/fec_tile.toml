@@ -1,6 +1,11 @@
 include = "signoff/fec_tile.limits.toml"
 design = "designs/fec_tile.json"
 
+[files]
+synth = "build/fec_tile/results/asap7/fec_tile/base/1_2_yosys.v"
+odb = "build/fec_tile/results/asap7/fec_tile/base/6_final.odb"
+gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fec_tile_func.sdc"]
