@@ -95,3 +95,14 @@ signoff: final
 
 views:
 	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet"; exit 1
+
+# four-state reset and scan shift simulations
+.PHONY: xsim scan-sim
+
+xsim:
+	scripts/reset_xsim.sh
+
+SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
+
+scan-sim:
+	python3 scripts/scan_sim.py $(SCAN_SIM_ODB) fec_tile --work $(CURDIR)/$(BUILD)/scan_sim/fec_tile --threads 2

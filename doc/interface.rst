@@ -235,11 +235,12 @@ alone.
   dropped, the aligner unlocks, the thresholds return to 2, the frame length
   to 1024 and all counters to zero. The word presented in the first cycle
   with ``rst_n`` high is accepted and starts a new chain. Its egress word
-  appears ``W + 6`` cycles later, and ``egr_valid`` stays low until then.
+  is driven from ``W + 6`` edges later, and ``egr_valid`` stays low until
+  then.
 * From the first ``tx_clk`` edge at which ``tx_rst_n`` is sampled low, no
   pass-through word is accepted and ``tx_out_valid`` is low. Words in flight
   are dropped. The word in the first cycle with ``tx_rst_n`` high is
-  accepted and leaves eight cycles later.
+  accepted, and ``tx_out_valid`` rises for it seven edges later.
 
 A reset of one domain leaves the other running without a lost or repeated
 word.
@@ -247,9 +248,10 @@ word.
 Pass-through
 ------------
 
-Each tile registers the 513-bit bus once, so ``tx_out_data`` and
-``tx_out_valid`` follow ``tx_in_data`` and ``tx_in_valid`` by exactly eight
-``tx_clk`` cycles. The data registers have no reset, so ``tx_out_data``
+Each tile registers the 513-bit bus once. A word sampled by tile 0 at edge
+``n`` is driven on ``tx_out_data`` and ``tx_out_valid`` from edge ``n + 7``
+and sampled by the next stage at ``n + 8``, a latency of eight ``tx_clk``
+cycles. The data registers have no reset, so ``tx_out_data``
 follows ``tx_in_data`` in every cycle, valid or not.
 
 Packets

@@ -190,8 +190,8 @@ oldest position at edge ``e + 1``. In each cycle:
    After a reset the previous position counts as not valid.
 
 Each position is written once, runs ``W - 1`` iterations and is read out in
-the cycle after its last iteration. The tile latency from the port edge to
-the ``dec_*`` edge is ``W + 1`` cycles.
+the cycle after its last iteration. The ``dec_*`` registers load at edge
+``e + W + 1``, so the tile's latency is ``W + 2`` cycles.
 
 The rule leaves a bit unchanged when all three of its checks are satisfied
 and unerased. That case gives ``u = 0`` and ``a = 3``, and the bit is not
@@ -260,9 +260,12 @@ Pipeline
      - egress
      - ``egr_*`` registers, counters
 
-A word sampled at ingress at edge ``n`` leaves egress after edge
-``n + W + 6``, so the latency is ``W + 6`` cycles (11 at ``W`` = 5). Data
-words, header slots and responses see the same latency. The lanes are
+A word sampled at ingress at edge ``n`` is driven on egress from edge
+``n + W + 6`` and sampled by the PCS at edge ``n + W + 7``. Latencies in this
+document count from the edge that samples a word to the edge at which the next
+stage samples the result, so the decoder's latency is ``W + 7`` cycles (12 at
+``W`` = 5), the tile's is ``W + 2`` and the pass-through's is 8. Data words,
+header slots and responses see the same latency. The lanes are
 delayed through the align and check stages so that a header position reaches
 the tiles in the same cycle as the thresholds and chain-start flags that its
 packet and its place in the frame decide.

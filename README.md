@@ -5,7 +5,7 @@ Monorail-FEC is the hard-decision SC-LDPC window decoder of one 400G half of an
 decodes them in eight identical tiles (`fec_tile`) under a top (`fec_decoder`)
 that aligns frames, decodes in-band configuration packets and counts errors,
 and hands 512 decoded bits a cycle to the host-side PCS at a constant latency
-of 11 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
+of 12 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
 design is built in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
