@@ -3,11 +3,13 @@ design = "designs/fec_decoder.json"
 
 [vars]
 views = "build/fec_decoder/views"
+work = "build/fec_decoder"
+tile_work = "build/fec_tile"
 
 [files]
-synth = "build/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v"
-odb = "build/fec_decoder/results/asap7/fec_decoder/base/6_final.odb"
-gds = "build/fec_decoder/results/asap7/fec_decoder/base/6_final.gds"
+synth = "$work/results/asap7/fec_decoder/base/1_2_yosys.v"
+odb = "$work/results/asap7/fec_decoder/base/6_final.odb"
+gds = "$work/results/asap7/fec_decoder/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +23,7 @@ sdc = ["constraints/fec_decoder_shift.sdc"]
 name = "fec_tile"
 lef = "$views/fec_tile.lef"
 lib = { slow = "$views/fec_tile_slow.lib", typical = "$views/fec_tile_typical.lib", fast = "$views/fec_tile_fast.lib" }
-gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
+gds = "$tile_work/results/asap7/fec_tile/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,13 @@
 include = "signoff/fec_tile.limits.toml"
 design = "designs/fec_tile.json"
 
+[vars]
+work = "build/fec_tile"
+
 [files]
-synth = "build/fec_tile/results/asap7/fec_tile/base/1_2_yosys.v"
-odb = "build/fec_tile/results/asap7/fec_tile/base/6_final.odb"
-gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
+synth = "$work/results/asap7/fec_tile/base/1_2_yosys.v"
+odb = "$work/results/asap7/fec_tile/base/6_final.odb"
+gds = "$work/results/asap7/fec_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
