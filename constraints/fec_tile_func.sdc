@@ -1,5 +1,6 @@
 set clk_period 941
 set port_share 0.5
+set reset_share 0.65
 
 source constraints/fec_tile_clocks.sdc
 

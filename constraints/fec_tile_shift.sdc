@@ -1,5 +1,6 @@
 set clk_period 5000
 set port_share 0.4
+set reset_share 0.4
 
 source constraints/fec_tile_clocks.sdc
 

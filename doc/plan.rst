@@ -132,7 +132,8 @@ accepted 5 to 7, chosen at the first synthesis as described under Sizes). A slot
      - 1
      - the row is erased
 
-A data bit enters with ``d = c`` and ``r = 2``. The position that retires next
+A data bit enters with ``d = c`` and ``r = 2``. The RTL keeps ``d xor c`` in
+place of ``c``, because ``c`` serves only the corrected count. The position that retires next
 is called the oldest, and the one written last the newest.
 
 One cycle
@@ -421,26 +422,46 @@ Test
 Every flop is on a scan chain, and each chain stays in one clock domain.
 Synthesis maps flops to DFFHQN, and a scripted step swaps each for SDFH and
 stitches the chains in placement order. A tile has four decoder-domain
-chains of about 500 flops and one transmit chain of 513. The top links each
+chains of 427 and 428 flops and one transmit chain of 513 at ``W`` = 5. The top links each
 tile's chains with its own flops into 16 decoder-domain chains and four
 transmit chains of at most 1,400 flops.
 
-Parameters and sizes
---------------------
+Sizes
+-----
 
-The first synthesis fixes ``W`` and the outlines, and the measured figures
-replace the estimates below.
+The window length was fixed at the first synthesis of the tile. The plan
+asked for the ``W`` that comes nearest 26,000 cells a tile and fits the
+planned outline.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Estimate
-   * - window flops per slot
-     - 304 (64 x 4 bits, 16 x 3 row bits)
-   * - tile flops
-     - 1,824 window, about 170 port and control, 513 pass-through
-   * - tile cells
-     - about 26,000
-   * - top flops
-     - about 3,300 (five 512-bit stages, counters, control)
+   * - ``W``
+     - Tile cells
+     - Cell area (um2)
+     - Source
+   * - 5
+     - 29,115
+     - 3,367
+     - flow synthesis (run tile-3)
+   * - 6
+     - 34,815
+     - 4,023
+     - flow synthesis (run tile-1)
+   * - 7
+     - about 42,000
+     - about 4,880
+     - Yosys with RVT cells only
+
+``W`` = 5 is the nearest. The tile's planned size is corrected to 29,000
+cells, and the top's to 12,600 cells (synthesized with the tiles as macros).
+The window holds 1,520 flops at ``W`` = 5 (304 a slot), and the tile 2,224
+flops in all with its port, control and pass-through flops. The top holds
+3,202 flops.
+
+The core is sized from the synthesized area, with each flop counted as its
+scan twin, times 1.16 for repair and the clock tree, at 52% utilization and
+an aspect ratio of 1.8. At ``W`` = 5 that gives a tile core of 66.15 x
+119.07 um and a die of 68.31 x 121.23 um. The top die is 629.05 x 149.31 um,
+with the tiles 78.624 um apart (channels of 10.314 um) and 5.184 um from the
+west and east edges, so that every tile pin lands on a top routing track.

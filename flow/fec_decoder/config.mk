@@ -61,3 +61,9 @@ export PLACE_DENSITY = 0.55
 
 # M8 and M9 have no resistance in the platform, and the final report's drop analysis stops without it
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# clock tree and repair
+export TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 10

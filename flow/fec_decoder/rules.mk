@@ -63,3 +63,17 @@ top-check: top-place
 top-image: top-place
 	IMAGE=runs/fec_decoder_place.png xvfb-run -a openroad -no_splash -gui -no_settings \
 	  -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/image.tcl
+
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts: top-views
+	$(TOP_ORFS) cts
+
+top-grt: top-views
+	$(TOP_ORFS) grt
+
+top-route: top-views
+	$(TOP_ORFS) route
+
+top-final: top-views
+	$(TOP_ORFS) finish

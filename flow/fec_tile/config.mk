@@ -44,6 +44,9 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.62
 
+# Sign-off held 15 pins over the 320 ps slew limit after routing, so repair leaves a margin below it.
+export SLEW_MARGIN = 20
+
 # The placer's timing-driven mode inserts buffers that join no region, and global placement then puts them
 # outside every band, far from their nets. Placement follows wirelength, and repair waits for resizing,
 # once the regions are released.

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Placed figures are at SS in functional mode
+with ideal clocks and placement parasitics, before timing repair. Later figures are the flow's own
+reports at SS (setup) and SS/FF (hold) with propagated clocks. Sign-off figures come from the sign-off
+command and are marked as such. Each record named in the last column gives the tool's lines, the cause
+and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, W
+     - Stage reached
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - tile-1
+     - tile, 6
+     - global route, legalization failed
+     - -75 / -1,499 placed
+     - not reached
+     - 0
+     - not reached
+     - 4,461 placed
+     - ``fec_tile_regions.rst``
+   * - tile-2
+     - tile, 6
+     - clock tree, stopped
+     - -355 / -57,667 placed
+     - not reached
+     - not reached
+     - not reached
+     - 4,471 placed
+     - ``fec_tile_regions.rst``
+   * - tile-3
+     - tile, 5
+     - global route
+     - -236 / -27,137 placed; +0.4 after the tree
+     - +29.3 SS, +10.0 FF
+     - 0
+     - not reached
+     - 4,074
+     - ``fec_tile_regions.rst``
+   * - tile-3 routed
+     - tile, 5
+     - GDS
+     - -34.9 / -842 (flow, extracted)
+     - met (flow)
+     - 0
+     - 0
+     - see ``fec_tile_route.rst``
+     - ``fec_tile_route.rst``
+   * - tile-4
+     - tile, 5, loop and fanout changes
+     - placement
+     - -94.8 / -295 placed
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - ``fec_tile_route.rst``
+   * - top-1 to top-3
+     - top on tile views
+     - floorplan or placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``fec_decoder_place.rst``
+   * - top-4
+     - top on placed tile-3 views
+     - detailed placement
+     - +3.4 / 0 placed (func)
+     - -4.6 FF (before repair)
+     - not reached
+     - not reached
+     - see record
+     - ``fec_decoder_place.rst``
