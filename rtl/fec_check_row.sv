@@ -4,10 +4,9 @@ module fec_check_row
   input  logic                      clk,
   input  logic                      scan_en,
   input  logic                      clock_enable,
-  input  logic                      oldest,
+  input  logic                      oldest_next,
   input  logic                      drop_far,
-  input  logic [LIFT-1:0]           write_parity,
-  input  logic [SPAN-1:1][LIFT-1:0] decision_parity,
+  input  logic [LIFT-1:0]           first_parity,
   input  logic [SPAN-1:0][BITS-1:0] flip,
   input  logic [SPAN-1:0][BITS-1:0] erased,
   input  logic [LIFT-1:0]           read_syndrome_in,
@@ -29,8 +28,9 @@ module fec_check_row
   assign erased_taken[1] = erased[1];
   assign erased_taken[2] = erased[2] & {BITS{~drop_far}};
 
-  // The erased flags of a check are taken per group across the three positions,
-  // so that e2 is a majority in each group followed by a pair test over the groups.
+  // The erased flags of a check are counted per group across the three
+  // positions, then per half and over both halves. Each step keeps two flags,
+  // one or more erased and two or more, so e2 takes three gate levels.
   logic [SPAN-1:0][LIFT-1:0] flip_parity;
   logic [GROUPS-1:0][LIFT-1:0] erased_any;
   logic [GROUPS-1:0][LIFT-1:0] erased_pair;
@@ -57,17 +57,36 @@ module fec_check_row
     end
   end
 
+  // The row keeps its own copy of the oldest flag, loaded with the window
+  // control's, to keep its fanout local.
+  logic oldest;
+
+  (* keep *) always_ff @(posedge clk) begin
+    oldest <= oldest_next;
+  end
+
   // Row update, or the first syndrome of the position written into this slot. Both
-  // take the same flip terms, because the oldest slot never flips.
+  // take the same flip terms, because the oldest slot never flips. The base is
+  // early and joins the XOR tree one level below its root.
   logic [LIFT-1:0] base;
   logic [LIFT-1:0] syndrome_next;
+
+  assign base = oldest ? first_parity : syndrome;
+  assign syndrome_next = (base ^ flip_parity[0]) ^ (flip_parity[1] ^ flip_parity[2]);
+
+  // erasure counts
+  logic [1:0][LIFT-1:0] half_any;
+  logic [1:0][LIFT-1:0] half_pair;
   logic [LIFT-1:0] erased_one_next;
   logic [LIFT-1:0] erased_two_next;
 
-  assign base = oldest ? (write_parity ^ decision_parity[1] ^ decision_parity[2]) : syndrome;
-  assign syndrome_next = (base ^ flip_parity[0]) ^ (flip_parity[1] ^ flip_parity[2]);
-  assign erased_one_next = erased_any[0] | erased_any[1] | erased_any[2] | erased_any[3];
-  assign erased_two_next = erased_pair[0] | erased_pair[1] | erased_pair[2] | erased_pair[3] | ((erased_any[0] | erased_any[1]) & (erased_any[2] | erased_any[3])) | (erased_any[0] & erased_any[1]) | (erased_any[2] & erased_any[3]);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_any[h] = erased_any[2*h] | erased_any[2*h+1];
+    assign half_pair[h] = erased_pair[2*h] | erased_pair[2*h+1] | (erased_any[2*h] & erased_any[2*h+1]);
+  end
+
+  assign erased_one_next = half_any[0] | half_any[1];
+  assign erased_two_next = half_pair[0] | half_pair[1] | (half_any[0] & half_any[1]);
 
   logic row_clk;
 

@@ -4,10 +4,10 @@ module fec_slot
   input  logic                      clk,
   input  logic                      scan_en,
   input  logic                      clock_enable,
-  input  logic                      oldest,
-  input  logic                      iterate,
-  input  logic [SPAN-1:0]           use_row,
-  input  logic [1:0]                threshold,
+  input  logic                      oldest_next,
+  input  logic                      iterate_next,
+  input  logic [SPAN-1:0]           use_row_next,
+  input  logic [1:0]                threshold_next,
   input  logic [BITS-1:0]           write_data,
   input  logic                      write_header,
   input  logic [SPAN-1:0][LIFT-1:0] row_syndrome,
@@ -18,117 +18,57 @@ module fec_slot
   output logic [BITS-1:0]           erased,
   output logic [SPAN-1:1][LIFT-1:0] decision_parity,
   output logic [BITS-1:0]           read_decision_out,
-  output logic [6:0]                read_corrected
+  output logic [GROUPS-1:0][4:0]    read_corrected
 );
 
-  // The slot keeps d xor c instead of the channel bits, because c serves only
-  // the corrected-bit count and this takes an XOR off the retire path.
-  logic [BITS-1:0] corrected;
-  logic [BITS-1:0] decision;
-  logic [BITS-1:0] reliability_high;
-  logic [BITS-1:0] reliability_low;
+  // checks of rows t, t+1 and t+2 at every bit
+  logic [SPAN-1:0][BITS-1:0] syndrome_spread;
+  logic [SPAN-1:0][BITS-1:0] erased_one_spread;
+  logic [SPAN-1:0][BITS-1:0] erased_two_spread;
 
-  logic [BITS-1:0] erased_now;
-  logic [SPAN-1:0][BITS-1:0] unsatisfied;
-  logic [SPAN-1:0][BITS-1:0] satisfied;
-
-  assign erased_now = ~reliability_high & ~reliability_low;
-
-  // Messages of rows t, t+1 and t+2. A row that this position must not use
-  // reads as erased in every check.
-  for (genvar k = 0; k < SPAN; k++) begin : g_message
-    logic [LIFT-1:0] check_one;
-    logic [LIFT-1:0] check_two;
-    logic [BITS-1:0] syndrome;
-    logic [BITS-1:0] erased_one;
-    logic [BITS-1:0] erased_two;
-    logic [BITS-1:0] definite;
-
-    assign check_one = row_erased_one[k] | {LIFT{~use_row[k]}};
-    assign check_two = row_erased_two[k] | {LIFT{~use_row[k]}};
-    assign syndrome = spread(k, row_syndrome[k]);
-    assign erased_one = spread(k, check_one);
-    assign erased_two = spread(k, check_two);
-    assign definite = ~erased_one | (~erased_two & erased_now);
-    assign unsatisfied[k] = definite & syndrome;
-    assign satisfied[k] = definite & ~syndrome;
+  for (genvar k = 0; k < SPAN; k++) begin : g_spread
+    assign syndrome_spread[k] = spread(k, row_syndrome[k]);
+    assign erased_one_spread[k] = spread(k, row_erased_one[k]);
+    assign erased_two_spread[k] = spread(k, row_erased_two[k]);
   end
 
-  // message counts
-  logic [BITS-1:0] unsatisfied_any;
-  logic [BITS-1:0] unsatisfied_two;
-  logic [BITS-1:0] unsatisfied_all;
-  logic [BITS-1:0] satisfied_any;
-  logic [BITS-1:0] satisfied_two;
-  logic [BITS-1:0] more_unsatisfied;
-  logic [BITS-1:0] more_satisfied;
+  // one-hot threshold
+  logic [3:0] threshold_one_hot;
 
-  assign unsatisfied_any = unsatisfied[0] | unsatisfied[1] | unsatisfied[2];
-  assign unsatisfied_two = (unsatisfied[0] & unsatisfied[1]) | (unsatisfied[0] & unsatisfied[2]) | (unsatisfied[1] & unsatisfied[2]);
-  assign unsatisfied_all = unsatisfied[0] & unsatisfied[1] & unsatisfied[2];
-  assign satisfied_any = satisfied[0] | satisfied[1] | satisfied[2];
-  assign satisfied_two = (satisfied[0] & satisfied[1]) | (satisfied[0] & satisfied[2]) | (satisfied[1] & satisfied[2]);
-  assign more_unsatisfied = (unsatisfied_any & ~satisfied_any) | unsatisfied_two;
-  assign more_satisfied = (satisfied_any & ~unsatisfied_any) | satisfied_two;
+  assign threshold_one_hot = 4'b0001 << threshold_next;
 
-  // r + T as one-hot levels
-  logic threshold_zero;
-  logic threshold_one;
-  logic threshold_two;
-  logic threshold_three;
-  logic [BITS-1:0] reliability_zero;
-  logic [BITS-1:0] reliability_one;
-  logic [BITS-1:0] reliability_two;
-  logic [BITS-1:0] reliability_three;
-  logic [BITS-1:0] level_zero;
-  logic [BITS-1:0] level_one;
-  logic [BITS-1:0] level_two;
-  logic [BITS-1:0] level_three;
-  logic [BITS-1:0] level_four;
-
-  assign threshold_zero = ~threshold[1] & ~threshold[0];
-  assign threshold_one = ~threshold[1] & threshold[0];
-  assign threshold_two = threshold[1] & ~threshold[0];
-  assign threshold_three = threshold[1] & threshold[0];
-  assign reliability_zero = erased_now;
-  assign reliability_one = ~reliability_high & reliability_low;
-  assign reliability_two = reliability_high & ~reliability_low;
-  assign reliability_three = reliability_high & reliability_low;
-  assign level_zero = reliability_zero & {BITS{threshold_zero}};
-  assign level_one = (reliability_zero & {BITS{threshold_one}}) | (reliability_one & {BITS{threshold_zero}});
-  assign level_two = (reliability_zero & {BITS{threshold_two}}) | (reliability_one & {BITS{threshold_one}}) | (reliability_two & {BITS{threshold_zero}});
-  assign level_three = (reliability_zero & {BITS{threshold_three}}) | (reliability_one & {BITS{threshold_two}}) | (reliability_two & {BITS{threshold_one}}) | (reliability_three & {BITS{threshold_zero}});
-  assign level_four = (reliability_one & {BITS{threshold_three}}) | (reliability_two & {BITS{threshold_two}}) | (reliability_three & {BITS{threshold_one}});
-
-  // Bit rule. A bit flips when u >= 1 and u - a >= r + T - 1, and levels
-  // above four never flip because u - a is at most three.
-  logic [BITS-1:0] updated_high;
-  logic [BITS-1:0] updated_low;
-
-  assign flip = (level_zero & unsatisfied_any) | (level_one & unsatisfied_any & ~satisfied_two) | (level_two & more_unsatisfied) | (level_three & unsatisfied_two & ~satisfied_any) | (level_four & unsatisfied_all);
-  assign updated_high = ~flip & ((more_unsatisfied & reliability_three) | (~more_unsatisfied & reliability_high));
-  assign updated_low = flip | (more_unsatisfied & reliability_two) | (~more_unsatisfied & (reliability_low | (more_satisfied & reliability_zero)));
-
-  // new erased flags, r = 0 after this cycle
-  assign erased = {BITS{iterate}} & ~flip & ((reliability_zero & ~more_satisfied) | (reliability_one & more_unsatisfied));
-
-  // bit state
-  logic [BITS-1:0] corrected_next;
-  logic [BITS-1:0] decision_next;
-  logic [BITS-1:0] reliability_high_next;
-  logic [BITS-1:0] reliability_low_next;
-
-  assign corrected_next = oldest ? '0 : corrected ^ flip;
-  assign decision_next = oldest ? write_data : decision ^ flip;
-  assign reliability_high_next = oldest ? {BITS{1'b1}} : updated_high;
-  assign reliability_low_next = oldest ? {BITS{write_header}} : updated_low;
+  logic [BITS-1:0] decision;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = LIFT * g;
+
+    // Each group holds its own copies of the window flags and the threshold,
+    // loaded at the same edge as the state they copy, to keep their fanout
+    // local. Synthesis would merge the equal copies without the keep attribute.
+    logic oldest;
+    logic iterate;
+    logic [SPAN-1:0] use_row;
+    logic [3:0] threshold;
+
+    (* keep *) always_ff @(posedge clk) begin
+      oldest <= oldest_next;
+      iterate <= iterate_next;
+      use_row <= use_row_next;
+      threshold <= threshold_one_hot;
+    end
+
+    // Bit state, clock-gated. The slot keeps d xor c instead of the channel
+    // bits, because c serves only the corrected-bit count and this takes an
+    // XOR off the retire path.
     logic group_clk;
     logic [LIFT-1:0] group_corrected;
     logic [LIFT-1:0] group_decision;
-    logic [LIFT-1:0] group_high;
-    logic [LIFT-1:0] group_low;
+    logic [LIFT-1:0] reliability_high;
+    logic [LIFT-1:0] reliability_low;
+    logic [LIFT-1:0] corrected_next;
+    logic [LIFT-1:0] decision_next;
+    logic [LIFT-1:0] reliability_high_next;
+    logic [LIFT-1:0] reliability_low_next;
 
     fec_clock_gate u_clock_gate (
       .clk(clk),
@@ -138,27 +78,115 @@ module fec_slot
     );
 
     always_ff @(posedge group_clk) begin
-      group_corrected <= corrected_next[LIFT*g+:LIFT];
-      group_decision <= decision_next[LIFT*g+:LIFT];
-      group_high <= reliability_high_next[LIFT*g+:LIFT];
-      group_low <= reliability_low_next[LIFT*g+:LIFT];
+      group_corrected <= corrected_next;
+      group_decision <= decision_next;
+      reliability_high <= reliability_high_next;
+      reliability_low <= reliability_low_next;
     end
 
-    assign corrected[LIFT*g+:LIFT] = group_corrected;
-    assign decision[LIFT*g+:LIFT] = group_decision;
-    assign reliability_high[LIFT*g+:LIFT] = group_high;
-    assign reliability_low[LIFT*g+:LIFT] = group_low;
+    assign decision[LOW+:LIFT] = group_decision;
+
+    // Only headers hold r = 3, and a header never iterates, so the rule needs
+    // r = 0 to 2 alone and reads r = 1 and r = 2 from one bit each.
+    logic [LIFT-1:0] reliability_zero;
+    logic [LIFT-1:0] reliability_one;
+    logic [LIFT-1:0] reliability_two;
+
+    assign reliability_zero = ~reliability_high & ~reliability_low;
+    assign reliability_one = reliability_low;
+    assign reliability_two = reliability_high;
+
+    // Messages. A row that this position must not use reads as erased in every check.
+    logic [SPAN-1:0][LIFT-1:0] unsatisfied;
+    logic [SPAN-1:0][LIFT-1:0] satisfied;
+
+    for (genvar k = 0; k < SPAN; k++) begin : g_message
+      logic [LIFT-1:0] definite;
+
+      assign definite = {LIFT{use_row[k]}} & (~erased_one_spread[k][LOW+:LIFT] | (~erased_two_spread[k][LOW+:LIFT] & reliability_zero));
+      assign unsatisfied[k] = definite & syndrome_spread[k][LOW+:LIFT];
+      assign satisfied[k] = definite & ~syndrome_spread[k][LOW+:LIFT];
+    end
+
+    // message counts, with u - a called the lead
+    logic [LIFT-1:0] unsatisfied_any;
+    logic [LIFT-1:0] unsatisfied_two;
+    logic [LIFT-1:0] unsatisfied_all;
+    logic [LIFT-1:0] satisfied_any;
+    logic [LIFT-1:0] satisfied_two;
+    logic [LIFT-1:0] more_unsatisfied;
+    logic [LIFT-1:0] more_satisfied;
+    logic [LIFT-1:0] lead_two;
+
+    assign unsatisfied_any = unsatisfied[0] | unsatisfied[1] | unsatisfied[2];
+    assign unsatisfied_two = (unsatisfied[0] & unsatisfied[1]) | (unsatisfied[0] & unsatisfied[2]) | (unsatisfied[1] & unsatisfied[2]);
+    assign unsatisfied_all = unsatisfied[0] & unsatisfied[1] & unsatisfied[2];
+    assign satisfied_any = satisfied[0] | satisfied[1] | satisfied[2];
+    assign satisfied_two = (satisfied[0] & satisfied[1]) | (satisfied[0] & satisfied[2]) | (satisfied[1] & satisfied[2]);
+    assign more_unsatisfied = (unsatisfied_any & ~satisfied_any) | unsatisfied_two;
+    assign more_satisfied = (satisfied_any & ~unsatisfied_any) | satisfied_two;
+    assign lead_two = unsatisfied_two & ~satisfied_any;
+
+    // r + T as one-hot levels, from flops alone
+    logic [LIFT-1:0] level_zero;
+    logic [LIFT-1:0] level_one;
+    logic [LIFT-1:0] level_two;
+    logic [LIFT-1:0] level_three;
+    logic [LIFT-1:0] level_four;
+
+    assign level_zero = reliability_zero & {LIFT{threshold[0]}};
+    assign level_one = (reliability_zero & {LIFT{threshold[1]}}) | (reliability_one & {LIFT{threshold[0]}});
+    assign level_two = (reliability_zero & {LIFT{threshold[2]}}) | (reliability_one & {LIFT{threshold[1]}}) | (reliability_two & {LIFT{threshold[0]}});
+    assign level_three = (reliability_zero & {LIFT{threshold[3]}}) | (reliability_one & {LIFT{threshold[2]}}) | (reliability_two & {LIFT{threshold[1]}});
+    assign level_four = (reliability_one & {LIFT{threshold[3]}}) | (reliability_two & {LIFT{threshold[2]}});
+
+    // Bit rule. A bit flips when u >= 1 and u - a >= r + T - 1, and levels
+    // above four never flip because u - a is at most three.
+    logic [LIFT-1:0] group_flip;
+
+    assign group_flip = (level_zero & unsatisfied_any) | (level_one & unsatisfied_any & ~satisfied_two) | (level_two & more_unsatisfied) | (level_three & lead_two) | (level_four & unsatisfied_all);
+
+    // The new erased flags (r = 0 after this cycle) are decoded beside the
+    // flip, not behind it, because they end the loop. A bit at r = 0 stays
+    // there unless it flips or a > u, and a bit at r = 1 falls to 0 when
+    // u > a and it does not flip, which needs T >= 2.
+    logic erase_low;
+    logic erase_two;
+    logic erase_three;
+    logic [LIFT-1:0] stay_zero;
+    logic [LIFT-1:0] fall_zero;
+
+    assign erase_low = iterate & (threshold[0] | threshold[1]);
+    assign erase_two = iterate & threshold[2];
+    assign erase_three = iterate & threshold[3];
+    assign stay_zero = ({LIFT{erase_low}} & ~unsatisfied_any) | ({LIFT{erase_two}} & ~more_unsatisfied) | ({LIFT{erase_three}} & ~lead_two);
+    assign fall_zero = ({LIFT{erase_two}} & ~lead_two) | ({LIFT{erase_three}} & ~unsatisfied_all);
+    assign erased[LOW+:LIFT] = (reliability_zero & ~more_satisfied & stay_zero) | (reliability_one & more_unsatisfied & fall_zero);
+    assign flip[LOW+:LIFT] = group_flip;
+
+    // reliability update
+    logic [LIFT-1:0] updated_high;
+    logic [LIFT-1:0] updated_low;
+
+    assign updated_high = ~group_flip & ~more_unsatisfied & reliability_high;
+    assign updated_low = group_flip | (more_unsatisfied & reliability_two) | (~more_unsatisfied & (reliability_low | (more_satisfied & reliability_zero)));
+
+    assign corrected_next = oldest ? '0 : group_corrected ^ group_flip;
+    assign decision_next = oldest ? write_data[LOW+:LIFT] : group_decision ^ group_flip;
+    assign reliability_high_next = oldest ? {LIFT{1'b1}} : updated_high;
+    assign reliability_low_next = oldest ? {LIFT{write_header}} : updated_low;
+
+    // Readout chain. Every group counts its own corrected bits, because a count
+    // taken behind the readout mux does not fit in the cycle, and the retire
+    // unit adds the groups. A count over the whole slot would be the longest
+    // path in the slot, and synthesis of the slot would slow the bit rule to
+    // match it.
+    assign read_decision_out[LOW+:LIFT] = read_decision_in[LOW+:LIFT] | (group_decision & {LIFT{oldest}});
+    assign read_corrected[g] = 5'(count_ones(BITS'(group_corrected))) & {5{oldest}};
   end
 
   // decisions folded for rows t+1 and t+2
   assign decision_parity[1] = fold(1, decision);
   assign decision_parity[2] = fold(2, decision);
-
-  // readout chain
-  assign read_decision_out = read_decision_in | (decision & {BITS{oldest}});
-
-  // Every slot counts its own corrected bits, because a count taken behind the
-  // readout mux does not fit in the cycle.
-  assign read_corrected = count_ones(corrected) & {7{oldest}};
 
 endmodule

@@ -27,16 +27,14 @@ module fec_tile
   output logic         tx_scan_out
 );
 
-  // port registers
+  // Port registers. The threshold is registered in every slot instead.
   logic [BITS-1:0] port_data;
-  logic [1:0] port_threshold;
   logic port_valid;
   logic port_first;
   logic port_header;
 
   always_ff @(posedge clk) begin
     port_data <= pos_data;
-    port_threshold <= cfg_threshold;
   end
 
   always_ff @(posedge clk) begin
@@ -59,9 +57,9 @@ module fec_tile
   assign write_parity = fold(0, write_data);
 
   // window control
-  logic [WINDOW-1:0] oldest;
-  logic [WINDOW-1:0] iterate;
-  logic [WINDOW-1:0][SPAN-1:0] use_row;
+  logic [WINDOW-1:0] oldest_next;
+  logic [WINDOW-1:0] iterate_next;
+  logic [WINDOW-1:0][SPAN-1:0] use_row_next;
   logic [WINDOW-1:0] drop_far;
   logic [WINDOW-1:0] bit_enable;
   logic [WINDOW-1:0] row_enable;
@@ -78,9 +76,9 @@ module fec_tile
     .port_first(port_first),
     .port_header(port_header),
     .row_clear(row_clear),
-    .oldest(oldest),
-    .iterate(iterate),
-    .use_row(use_row),
+    .oldest_next(oldest_next),
+    .iterate_next(iterate_next),
+    .use_row_next(use_row_next),
     .drop_far(drop_far),
     .bit_enable(bit_enable),
     .row_enable(row_enable),
@@ -96,7 +94,7 @@ module fec_tile
   logic [WINDOW-1:0][BITS-1:0] erased;
   logic [WINDOW-1:0][SPAN-1:1][LIFT-1:0] decision_parity;
   logic [WINDOW-1:0][BITS-1:0] read_decision;
-  logic [WINDOW-1:0][6:0] read_corrected;
+  logic [WINDOW-1:0][GROUPS-1:0][4:0] read_corrected;
   logic [WINDOW-1:0][LIFT-1:0] read_syndrome;
 
   for (genvar q = 0; q < WINDOW; q++) begin : g_slot
@@ -124,10 +122,10 @@ module fec_tile
       .clk(clk),
       .scan_en(scan_en),
       .clock_enable(bit_enable[q]),
-      .oldest(oldest[q]),
-      .iterate(iterate[q]),
-      .use_row(use_row[q]),
-      .threshold(port_threshold),
+      .oldest_next(oldest_next[q]),
+      .iterate_next(iterate_next[q]),
+      .use_row_next(use_row_next[q]),
+      .threshold_next(cfg_threshold),
       .write_data(write_data),
       .write_header(port_header),
       .row_syndrome({syndrome[FAR], syndrome[NEXT], syndrome[q]}),
@@ -141,14 +139,19 @@ module fec_tile
       .read_corrected(read_corrected[q])
     );
 
+    // The first syndrome's early terms are folded here, outside the row, so that
+    // synthesis of the row keeps the late flips on the shortest paths of its tree.
+    logic [LIFT-1:0] first_parity;
+
+    assign first_parity = write_parity ^ decision_parity[PREVIOUS][1] ^ decision_parity[BEFORE][2];
+
     fec_check_row u_row (
       .clk(clk),
       .scan_en(scan_en),
       .clock_enable(row_enable[q]),
-      .oldest(oldest[q]),
+      .oldest_next(oldest_next[q]),
       .drop_far(drop_far[q]),
-      .write_parity(write_parity),
-      .decision_parity({decision_parity[BEFORE][2], decision_parity[PREVIOUS][1]}),
+      .first_parity(first_parity),
       .flip({flip[BEFORE], flip[PREVIOUS], flip[q]}),
       .erased({erased[BEFORE], erased[PREVIOUS], erased[q]}),
       .read_syndrome_in(syndrome_above),

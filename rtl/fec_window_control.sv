@@ -9,9 +9,9 @@ module fec_window_control
   input  logic                        port_first,
   input  logic                        port_header,
   input  logic [WINDOW-1:0]           row_clear,
-  output logic [WINDOW-1:0]           oldest,
-  output logic [WINDOW-1:0]           iterate,
-  output logic [WINDOW-1:0][SPAN-1:0] use_row,
+  output logic [WINDOW-1:0]           oldest_next,
+  output logic [WINDOW-1:0]           iterate_next,
+  output logic [WINDOW-1:0][SPAN-1:0] use_row_next,
   output logic [WINDOW-1:0]           drop_far,
   output logic [WINDOW-1:0]           bit_enable,
   output logic [WINDOW-1:0]           row_enable,
@@ -24,13 +24,12 @@ module fec_window_control
   logic [WINDOW-1:0] start;
   logic [WINDOW-1:0] erased;
 
-  logic [WINDOW-1:0] oldest_next;
+  logic [WINDOW-1:0] oldest;
+  logic resetting;
   logic [WINDOW-1:0] valid_next;
   logic [WINDOW-1:0] header_next;
   logic [WINDOW-1:0] start_next;
   logic [WINDOW-1:0] erased_next;
-  logic [WINDOW-1:0] iterate_next;
-  logic [WINDOW-1:0][SPAN-1:0] use_row_next;
 
   logic [WINDOW-1:0] quiet_row;
   logic [WINDOW-1:0] quiet_bits;
@@ -45,14 +44,17 @@ module fec_window_control
     logic start_written;
 
     assign start_written = port_valid & (port_first | ~valid[PREVIOUS]);
-    assign oldest_next[q] = oldest[PREVIOUS];
+    assign oldest_next[q] = resetting ? 1'(q == 0) : oldest[PREVIOUS];
     assign valid_next[q] = oldest[q] ? port_valid : valid[q];
     assign header_next[q] = oldest[q] ? (port_valid & port_header) : header[q];
     assign start_next[q] = oldest[q] ? start_written : start[q];
     assign erased_next[q] = oldest[q] ? (~port_valid | start_written | start[PREVIOUS]) : erased[q];
 
     // Rows t+1 and t+2 are cut at the seam, where the ring wraps from the newest
-    // position to the oldest, and wherever the row is erased.
+    // position to the oldest, and wherever the row is erased. The slots hold
+    // these flags without a reset, so in the cycle after a reset edge they can
+    // still be those of the dropped window. They then act only on invalid
+    // slots and erased rows.
     assign iterate_next[q] = valid_next[q] & ~header_next[q] & ~oldest_next[q];
     assign use_row_next[q][0] = iterate_next[q] & ~erased_next[q];
     assign use_row_next[q][1] = iterate_next[q] & ~erased_next[NEXT] & ~oldest_next[NEXT];
@@ -66,23 +68,26 @@ module fec_window_control
     assign row_enable[q] = oldest[q] | ~(quiet_bits[q] & quiet_bits[PREVIOUS] & (oldest[PREVIOUS] | quiet_bits[BEFORE]));
   end
 
+  // The slots and rows keep copies of the oldest flags, and all copies load
+  // oldest_next. The ring is cleared from a registered reset, one cycle after
+  // the other flags, to keep the reset port off the wires to the copies. Every
+  // slot is invalid by then, so the cycle's delay changes no result.
+  always_ff @(posedge clk) begin
+    resetting <= ~rst_n;
+    oldest <= oldest_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest <= WINDOW'(1);
       valid <= '0;
       header <= '0;
       start <= '0;
       erased <= '1;
-      iterate <= '0;
-      use_row <= '0;
     end else begin
-      oldest <= oldest_next;
       valid <= valid_next;
       header <= header_next;
       start <= start_next;
       erased <= erased_next;
-      iterate <= iterate_next;
-      use_row <= use_row_next;
     end
   end
 
