@@ -22,6 +22,11 @@ TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fec_tile/config.mk WORK_HOME=$(TILE_WORK) \
   FLOW_VARIANT=$(TILE_VARIANT) DONT_USE_CELLS='$(TILE_DONT_USE_CELLS)'
 
+# Repair after synthesis may not add SLVT cells. Left free, its Vt swaps took the tile from 21% to 32.6%
+# SLVT at global route (run tile-5), against the limit of 28%.
+TILE_PNR_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fec_tile/config.mk WORK_HOME=$(TILE_WORK) \
+  FLOW_VARIANT=$(TILE_VARIANT) DONT_USE_CELLS='$(TILE_DONT_USE_CELLS) *_SL'
+
 .PHONY: synth floorplan place cts route final signoff ci views
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final
 .PHONY: tile-flow-check tile-floorplan-check
@@ -36,26 +41,26 @@ final: tile-final
 tile-synth:
 	$(TILE_ORFS) synth
 
-tile-floorplan:
-	$(TILE_ORFS) floorplan
+tile-floorplan: tile-synth
+	$(TILE_PNR_ORFS) floorplan
 
-tile-global-place:
-	$(TILE_ORFS) $(TILE_GLOBAL_PLACED)
+tile-global-place: tile-synth
+	$(TILE_PNR_ORFS) $(TILE_GLOBAL_PLACED)
 
-tile-place:
-	$(TILE_ORFS) place
+tile-place: tile-synth
+	$(TILE_PNR_ORFS) place
 
-tile-cts:
-	$(TILE_ORFS) cts
+tile-cts: tile-synth
+	$(TILE_PNR_ORFS) cts
 
-tile-grt:
-	$(TILE_ORFS) grt
+tile-grt: tile-synth
+	$(TILE_PNR_ORFS) grt
 
-tile-route:
-	$(TILE_ORFS) route
+tile-route: tile-synth
+	$(TILE_PNR_ORFS) route
 
-tile-final:
-	$(TILE_ORFS) finish
+tile-final: tile-synth
+	$(TILE_PNR_ORFS) finish
 
 # The placed tile fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or a supply pin left open, in each mode.

@@ -41,8 +41,8 @@ and ``tb/fec_tile_tb.sv``).
      - serious
      - The count saturates at two, kept as two flags recomputed by threshold
        logic from the 12 new erased flags.
-     - loop timed from Liberty at SS before ``W`` was fixed; placed timing at
-       SS (runs/)
+     - placed and routed timing at SS, runs tile-3 and tile-4
+       (``runs/README.rst``)
    * - R4
      - One header word a frame lowers the coded rate below 544 Gb/s unless
        frames are very long, and a 1 ps timescale rounds the half period.
@@ -80,7 +80,8 @@ and ``tb/fec_tile_tb.sv``).
      - serious
      - Rows broadcast syndrome and two erasure flags, and bits form their
        messages at their own end, about 55% of the tracks.
-     - tile global-route congestion at the middle cuts on every run (runs/)
+     - ``scripts/cut_congestion.tcl`` at global route on every tile run
+       (42% of the vertical tracks in run tile-3)
    * - R9
      - Top scan chains of 1,136 to 1,360 flops exceed a cap of 1,100.
      - minor
@@ -102,7 +103,8 @@ and ``tb/fec_tile_tb.sv``).
      - The top's clock tree leads each tile's clock pin by the tile's
        insertion delay, tile inputs have a minimum budget of 0 ps, and room
        for hold cells is left west of tile 0.
-     - flat timing at FF across both levels (not yet run)
+     - run top-5 showed the hazard (``runs/fec_decoder_place.rst``); flat
+       timing at FF across both levels is not yet run
    * - R12
      - One feed point per bump overstates the top's IR drop (about 2.2%
        against 1.05%).
@@ -110,7 +112,8 @@ and ``tb/fec_tile_tb.sv``).
      - An M9 strap runs through every bump site and each bump is fed as
        points along it under the pad. The limit is split 0.4% to the tile and
        2.0% to the top.
-     - ``signoff run`` ir at both levels (not yet run)
+     - feed points in ``signoff/fec_decoder.power.toml``; ``signoff run`` ir
+       at the tile (run tile-3, 0.44%), not yet at the top
    * - S1
      - Header words are not protected by the code, so at 0.1% input errors
        40% of headers hold an error, and one wrong bit can turn a read into a

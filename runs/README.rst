@@ -82,3 +82,12 @@ and the fix.
      - not reached
      - see record
      - ``fec_decoder_place.rst``
+   * - top-5
+     - top on routed tile-3 views
+     - clock tree, stopped (RSZ-0060)
+     - -200 / -7,634 placed; -179 after repair
+     - -219 (3,048 endpoints)
+     - not reached
+     - not reached
+     - not recorded
+     - ``fec_decoder_place.rst``

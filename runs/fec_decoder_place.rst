@@ -90,3 +90,26 @@ and the egress registers of lane 0 with 8.6 ps. SLVT cells are 26.7% of the top'
 Setup figures are at SS and hold at FF, with placement parasitics and ideal clocks, before timing repair.
 They rest on the placed tile's abstract, so they are estimates. The clock tree, routing and the sign-off
 timing were not run.
+
+Clock tree on the routed tile
+-----------------------------
+
+A fifth run (top-5) took the top from new views of the routed tile-3 (``6_final.odb``) through the clock
+tree. Against the routed tile's views, placement already read -200 ps of setup (TNS -7,634 ps), and
+after the tree the repair stopped on both sides:
+
+.. code-block:: text
+
+   final |       2 |    1615 |        8 |      6 |     0 |    +0.1% | -179.163 |   -16360.7 |   -11433.6 |    493 | g_lane\[2\].u_tile/rst_
+   [INFO RSZ-0046] Found 3048 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -219.153 | -193588.281 | g_lane[3].u_egress/egr_data[19]$_SDFF_PN0_/D
+   [INFO RSZ-0032] Inserted 4878 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The tile's own clock tree is 245 ps long at SS, and the top's tree was built without it, so every
+tile-to-top path gains and every top-to-tile path loses that latency against the top's flops. Setup fails
+on ``rst_n`` into the tiles (the views still carry the tile-3 budget of 50% on resets) and hold fails by up
+to 219 ps on the egress registers and on ``tx_in`` into tile 0. This is the hazard of review case R11:
+the top's tree must lead each tile's clock pin by the tile's insertion delay. The views do not yet give
+the tree builder that delay, so the next run must write it into the views or place the tile clock pins'
+drivers by script before repair. The top was not routed.
