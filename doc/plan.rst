@@ -170,7 +170,8 @@ oldest position at edge ``e + 1``. In each cycle:
    * else the bit is unchanged.
 
    All messages are formed from the state at the start of the cycle, so all
-   bits of the window update at once.
+   bits of the window update at once. A data bit never rises above ``r`` = 2, so
+   ``r`` = 3 is held by header bits alone, which never iterate.
 
 3. The row of each slot except the oldest takes ``s = s xor`` (the flip
    flags of its 12 bits). Its ``e1`` and ``e2`` are recomputed from the 12
@@ -422,7 +423,7 @@ Test
 Every flop is on a scan chain, and each chain stays in one clock domain.
 Synthesis maps flops to DFFHQN, and a scripted step swaps each for SDFH and
 stitches the chains in placement order. A tile has four decoder-domain
-chains of 427 and 428 flops and one transmit chain of 513 at ``W`` = 5. The top links each
+chains of about 470 flops and one transmit chain of 513 at ``W`` = 5. The top links each
 tile's chains with its own flops into 16 decoder-domain chains and four
 transmit chains of at most 1,400 flops.
 
@@ -453,15 +454,19 @@ planned outline.
      - about 4,880
      - Yosys with RVT cells only
 
-``W`` = 5 is the nearest. The tile's planned size is corrected to 29,000
-cells, and the top's to 12,600 cells (synthesized with the tiles as macros).
-The window holds 1,520 flops at ``W`` = 5 (304 a slot), and the tile 2,224
-flops in all with its port, control and pass-through flops. The top holds
-3,202 flops.
+``W`` = 5 is the nearest. Placed timing then missed by 236 ps, and the
+changes that closed it (copies of the window flags and threshold in every
+group of 16 bits, corrected counts per group) raised the tile to 34,988
+cells and 4,145 um2 at synthesis (run tile-5), with 2,388 flops. The tile's
+planned size is corrected to 35,000 cells, and the top's to 12,600 cells
+(synthesized with the tiles as macros, 3,202 flops).
 
 The core is sized from the synthesized area, with each flop counted as its
 scan twin, times 1.16 for repair and the clock tree, at 52% utilization and
-an aspect ratio of 1.8. At ``W`` = 5 that gives a tile core of 66.15 x
-119.07 um and a die of 68.31 x 121.23 um. The top die is 629.05 x 149.31 um,
-with the tiles 78.624 um apart (channels of 10.314 um) and 5.184 um from the
-west and east edges, so that every tile pin lands on a top routing track.
+an aspect ratio of 1.8. For run tile-5 that gives a tile core of 73.17 x
+131.76 um and a die of 75.33 x 133.92 um. The top die grows with the tile:
+with 10 um channels and 5 um edges, eight tiles of 75.33 um need a die of
+about 683 um by 162 um. The top's floorplan so far (run top-4, on the
+68.31 x 121.23 um tile of run tile-3) is 629.05 x 149.31 um, with the tiles
+78.624 um apart (channels of 10.314 um) and 5.184 um from the west and east
+edges, so that every tile pin lands on a top routing track.

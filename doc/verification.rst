@@ -113,7 +113,9 @@ catches 30 of 30 mutants over all modules and 20 of 20 in control logic.
 
 The tile catches 29 of 30 over all modules and 13 of 20 in control logic,
 against a bar of 70%, so ``fec_tile:mutants`` stands in ``signoff/pending``.
-Each of the seven control survivors, and the one left in the first draw,
+The same set survives after the timing changes to the tile RTL, at new line
+numbers. Each of the seven control survivors, and the one left in the first
+draw,
 changes no output, and the tool's proof stayed undecided on them. The
 arguments use one property of the rule: when two of a position's rows are
 present, not erased and clear (``s = 0`` and ``e1 = 0`` in every check), none
@@ -125,25 +127,25 @@ flips, falls or rises.
 
    * - Mutant
      - Why no output changes
-   * - ``fec_check_row.sv`` line 87, ``~|erased_one`` inverted (slot 2)
+   * - ``fec_check_row.sv``, ``~|erased_one`` inverted (slot 2)
      - closes a gate only where the other two rows are really clear, so by
        the property nothing would change; elsewhere it gates less
-   * - ``fec_check_row.sv`` line 87, ``~|erased_one`` stuck at 1 (slot 2)
+   * - ``fec_check_row.sv``, ``~|erased_one`` stuck at 1 (slot 2)
      - as above
-   * - ``fec_window_control.sv`` line 63, ``row_clear[3]`` inverted
+   * - ``fec_window_control.sv``, ``row_clear[3]`` inverted
      - a position holds on slot 3's row only when its other two rows are
        really clear; where slot 3's row is clear it gates less
-   * - ``fec_window_control.sv`` line 63, ``~erased`` stuck at 1
+   * - ``fec_window_control.sv``, ``~erased`` stuck at 1
      - each row of a held position is erased or really clear; with one clear
        row no bit is erased and ``u = 0``, with none ``u = a = 0``
-   * - ``fec_window_control.sv`` line 64, ``header | ~valid`` stuck at 0
+   * - ``fec_window_control.sv``, ``header | ~valid`` stuck at 0
      - headers and invalid slots reload their unchanged state: gates less
-   * - ``fec_window_control.sv`` line 64, ``quiet_row[q] & quiet_row[NEXT]``
+   * - ``fec_window_control.sv``, ``quiet_row[q] & quiet_row[NEXT]``
        stuck at 0
      - only headers and invalid slots hold: gates less
-   * - ``fec_window_control.sv`` line 66, row-enable term stuck at 0
+   * - ``fec_window_control.sv``, row-enable term stuck at 0
      - row gates never close: gates less
-   * - ``fec_window_control.sv`` line 66, ``oldest[4]`` stuck at 0
+   * - ``fec_window_control.sv``, ``oldest[4]`` stuck at 0
      - slot 0's row gate opens when slot 4 is the oldest: gates less
 
 The mutated bench binaries were also run on 51 extra random runs of 5,000
