@@ -1,7 +1,10 @@
 Runs
 ====
 
-One row for each run that reached a stage worth recording. Placed figures are at SS in functional mode
+One row for each run that reached a stage worth recording. Before the first floorplan, the iteration
+loop was timed from the SS Liberty with Yosys and OpenSTA, without wires (loop-1): 871.7 ps of arrival
+against 903.8 ps required at ``W`` = 6 with RVT cells alone, and 685.6 ps with LVT cells allowed. Those
+scripts are not part of the repository. Placed figures are at SS in functional mode
 with ideal clocks and placement parasitics, before timing repair. Later figures are the flow's own
 reports at SS (setup) and SS/FF (hold) with propagated clocks. Sign-off figures come from the sign-off
 command and are marked as such. Each record named in the last column gives the tool's lines, the cause
@@ -56,7 +59,7 @@ and the fix.
      - see ``fec_tile_route.rst``
      - ``fec_tile_route.rst``
    * - tile-4
-     - tile, 5, loop and fanout changes
+     - tile, 5, first loop and fanout changes
      - placement
      - -94.8 / -295 placed
      - not reached
@@ -64,6 +67,15 @@ and the fix.
      - not reached
      - not recorded
      - ``fec_tile_route.rst``
+   * - tile-5
+     - tile, 5, flags and threshold in every group (commit ``3cf60d6``)
+     - see ``fec_tile_r5.rst``
+     - -22.1 / -22.1 placed (the reset port alone)
+     - see record
+     - 0
+     - see record
+     - 4,145 synthesized
+     - ``fec_tile_r5.rst``
    * - top-1 to top-3
      - top on tile views
      - floorplan or placement, failed
