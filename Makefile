@@ -94,9 +94,12 @@ ci:
 	  -D views=$(BUILD)/ci/fec_decoder/views
 	$(MAKE) tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
-signoff: final
+signoff: tile-final
+	$(MAKE) top-final TILE_PLACED=$(TILE_RESULTS)/6_final.odb
 	signoff run signoff/fec_tile.toml -j 8
 	signoff run signoff/fec_decoder.toml -j 8
+	$(MAKE) xsim
+	$(MAKE) scan-sim
 
 views:
 	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet"; exit 1
