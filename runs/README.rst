@@ -69,7 +69,13 @@ and the fix.
      - ``fec_tile_route.rst``
    * - tile-5
      - tile, 5, flags and threshold in every group (commit ``3cf60d6``)
-     - see ``fec_tile_r5.rst``
+     - GDS, signed off once
+     - -22.1 / -22.1 placed; -46.3 / -769 sign-off
+     - +6.0 SS, +6.2 FF (sign-off)
+     - 0
+     - 0
+     - 4,893 placed
+     - ``fec_tile_r5.rst``
      - -22.1 / -22.1 placed (the reset port alone)
      - see record
      - 0

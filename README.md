@@ -9,35 +9,35 @@ of 12 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
 design is built in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed tile (run tile-3): five slot bands, the pass-through column on the west edge](runs/fec_tile_routed.png)
+![Routed tile (run tile-5): five slot bands, the pass-through column on the west edge](runs/fec_tile_routed.png)
 
 The design is **not signed off**. The tile has been routed and run through
-the sign-off command; the top has been placed, and its clock tree is open.
+the sign-off command (22 checks pass; setup, mutants and the SLVT share are
+open); the top has been placed, and its clock tree is open.
 
 ## Targets and results
 
-The tile figures come from run tile-5 (commit `3cf60d6`) where a row says so,
-and otherwise from run tile-3 (commit `6ff91a3`, the tile before its timing
-changes). The top figures come from run top-4. Runs are listed in
+The tile figures come from run tile-5 (commit `3cf60d6`), the top figures
+from runs top-4 and top-5 (commit `6ff91a3` with the tile of run tile-3). Runs are listed in
 `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | tile setup at SS, placed, before repair | WNS no worse than -47 ps | -22.1 ps (TNS -22.1 ps, the reset port) | tile-5 |
-| tile setup at SS, sign-off | 0 | -34.9 ps (85 endpoints) | tile-3 |
-| tile hold at SS / FF, sign-off | 0 | +26.0 / +5.9 ps | tile-3 |
-| tile IR drop per rail | 0.4% | VDD 0.441%, VSS 0.409% | tile-3 |
-| tile DRC, LVS, routing | clean | clean (0 router violations, 0 judged DRC markers) | tile-3 |
+| tile setup at SS, sign-off | 0 | -46.3 ps (54 endpoints, 769 ps in all) | tile-5 |
+| tile hold at SS / FF, sign-off | 0 | +6.0 / +6.2 ps | tile-5 |
+| tile IR drop per rail | 0.4% | 0.272% (1.91 mV) | tile-5 |
+| tile DRC, LVS, routing, slew | clean | clean (0 router violations, 0 judged DRC markers, 0 slew pins) | tile-5 |
 | throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload` |
-| tile cells | planned 35,000 (locked 52,000, at most 1.5 times) | 34,988 synthesized | tile-5 |
-| tile utilization | 52% | 52.2% | tile-3 sign-off |
+| tile cells | planned 35,000 (locked 52,000, at most 1.5 times) | 34,988 synthesized, 39,768 placed | tile-5 |
+| tile utilization | 52% | 51.2% | tile-5 sign-off |
 | tile outline | aspect 1.8 | die 75.33 x 133.92 um | tile-5 |
-| SLVT share | at most 28% a level | tile 20.4% placed (tile-3), 32.6% at global route (tile-5, open); top 26.7% | `scripts/vt_share.tcl` |
+| SLVT share | at most 28% a level | tile 32.6% routed (tile-5, open); top 26.7% placed (top-4) | `scripts/vt_share.tcl` |
 | middle-cut congestion | no overflow | 42% of vertical tracks (tile-3), no overflow (tile-5) | `scripts/cut_congestion.tcl` |
 | top setup at SS, placed | 0 | +3.4 ps | top-4 |
 | top clock tree | built, hold met | stopped on hold repair | top-5 |
 | mutants | 85% and 70% | top 30/30 and 20/20; tile 29/30 and 13/20 (open) | `doc/verification.rst` |
-| coverage | 90% lines and branches | tile 100% and 100% | tile-3 sign-off |
+| coverage | 90% lines and branches | tile 100% and 100% (tile-5); top passes (cov_top) | sign-off |
 
 ## Status
 
@@ -48,8 +48,8 @@ state reset simulation, the scan shift simulation of the tile, the
 constraints of both levels by mode, the tile flow to GDS, the top flow
 through placement, the bump map, and CI.
 
-Open, as listed in `signoff/pending`: the tile's setup, slew, IR drop and
-SLVT share after routing, the tile's control mutants, the top's clock tree
+Open, as listed in `signoff/pending`: the tile's setup (-46.3 ps) and SLVT
+share (32.6%) after routing, the tile's control mutants, the top's clock tree
 (it must lead each tile by the tile's insertion delay), the top's routing and
 sign-off, flat timing across the levels, the top's scan chains, and the
 hand-off views. RTL freeze is not declared.
