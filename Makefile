@@ -22,13 +22,16 @@ TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fec_tile/config.mk WORK_HOME=$(TILE_WORK) \
   FLOW_VARIANT=$(TILE_VARIANT) DONT_USE_CELLS='$(TILE_DONT_USE_CELLS)'
 
-# Repair after synthesis may not add SLVT cells. Left free, its Vt swaps took the tile from 21% to 32.6%
-# SLVT at global route (run tile-5), against the limit of 28%.
-TILE_PNR_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fec_tile/config.mk WORK_HOME=$(TILE_WORK) \
-  FLOW_VARIANT=$(TILE_VARIANT) DONT_USE_CELLS='$(TILE_DONT_USE_CELLS) *_SL'
+TILE_PNR_ORFS = $(TILE_ORFS)
+
+# The engineering change works on the routed tile in a variant of its own, whose 6_final files are the
+# tile's sign-off database.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/fec_tile/eco
+TILE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fec_tile/config.mk WORK_HOME=$(TILE_WORK) \
+  FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE_CELLS)'
 
 .PHONY: synth floorplan place cts route final signoff ci views
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final tile-eco
 .PHONY: tile-flow-check tile-floorplan-check
 
 synth: tile-synth
@@ -62,6 +65,12 @@ tile-route: tile-synth
 tile-final: tile-synth
 	$(TILE_PNR_ORFS) finish
 
+# setup on extracted wires, Vt recovery and hold, then the final report and GDS of the eco variant
+tile-eco: tile-final
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(TILE_RESULTS)
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ECO_ORFS) do-6_report do-gds
+
 # The placed tile fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or a supply pin left open, in each mode.
 tile-flow-check:
@@ -94,12 +103,14 @@ ci:
 	  -D views=$(BUILD)/ci/fec_decoder/views
 	$(MAKE) tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
-signoff: tile-final
-	$(MAKE) top-final TILE_PLACED=$(TILE_RESULTS)/6_final.odb
+signoff: tile-eco
+	$(MAKE) top-final TILE_PLACED=$(TILE_ECO_RESULTS)/6_final.odb
 	signoff run signoff/fec_tile.toml -j 8
 	signoff run signoff/fec_decoder.toml -j 8
 	$(MAKE) xsim
 	$(MAKE) scan-sim
+	$(MAKE) flat-timing
+	$(MAKE) measures
 
 views:
 	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet"; exit 1
@@ -114,3 +125,51 @@ SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
 
 scan-sim:
 	python3 scripts/scan_sim.py $(SCAN_SIM_ODB) fec_tile --work $(CURDIR)/$(BUILD)/scan_sim/fec_tile --threads 2
+
+# flat timing across both levels, every mode at SS and FF
+.PHONY: flat-timing measures
+
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
+FLAT_TIMING_LOGS = $(BUILD)/flat_timing
+
+flat-timing:
+	mkdir -p $(FLAT_TIMING_LOGS)
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(FLAT_TIMING_LOGS)/$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	      TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	      sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -q "^PASS flat_timing $$mode $$corner" $$log || failed=1; \
+	    grep -E "^(PASS|FAIL) flat_timing|^clock |^boundary " $$log || echo "FAIL flat_timing $$mode $$corner: no verdict in $$log"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# targets that the sign-off command does not measure; the top compares its tiles' flops against the tile's
+# own insertion delay, measured first
+MEASURE_TILE_ODB ?= $(TILE_ECO_RESULTS)/6_final.odb
+MEASURE_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
+MEASURE_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+MEASURE_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+MEASURE_LOGS = $(BUILD)/measures
+
+measures:
+	mkdir -p $(MEASURE_LOGS)
+	failed=0; \
+	LEVEL=fec_tile ODB=$(MEASURE_TILE_ODB) SPEF=$(MEASURE_TILE_SPEF) SDC=constraints/fec_tile_func.sdc \
+	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_tile.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL) measure" $(MEASURE_LOGS)/fec_tile.log || true; \
+	grep -q "^PASS measures fec_tile" $(MEASURE_LOGS)/fec_tile.log || failed=1; \
+	clk=$$(sed -n 's/^[A-Z]* measure clk_insertion_mean \([0-9.]*\)ps.*/\1/p' $(MEASURE_LOGS)/fec_tile.log); \
+	tx_clk=$$(sed -n 's/^[A-Z]* measure tx_clk_insertion_mean \([0-9.]*\)ps.*/\1/p' $(MEASURE_LOGS)/fec_tile.log); \
+	LEVEL=fec_decoder ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) TILE_LIB=$(TOP_VIEWS)/fec_tile_slow.lib \
+	  TILE_CLK_INSERTION_PS=$$clk TILE_TX_CLK_INSERTION_PS=$$tx_clk \
+	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_decoder.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL) measure" $(MEASURE_LOGS)/fec_decoder.log || true; \
+	grep -q "^PASS measures fec_decoder" $(MEASURE_LOGS)/fec_decoder.log || failed=1; \
+	exit $$failed

@@ -76,12 +76,15 @@ and the fix.
      - 0
      - 4,893 placed
      - ``fec_tile_r5.rst``
-     - -22.1 / -22.1 placed (the reset port alone)
-     - see record
+   * - tile-6
+     - tile, 5, engineering change on tile-5 (setup on extracted wires, Vt recovery, hold)
+     - GDS, signed off
+     - +13.5 / 0 sign-off
+     - +21.4 SS, +7.0 FF (sign-off)
      - 0
-     - see record
-     - 4,145 synthesized
-     - ``fec_tile_r5.rst``
+     - 0
+     - 4,897 routed
+     - ``fec_tile_eco.rst``
    * - top-1 to top-3
      - top on tile views
      - floorplan or placement, failed

@@ -23,7 +23,7 @@ sdc = ["constraints/fec_decoder_shift.sdc"]
 name = "fec_tile"
 lef = "$views/fec_tile.lef"
 lib = { slow = "$views/fec_tile_slow.lib", typical = "$views/fec_tile_typical.lib", fast = "$views/fec_tile_fast.lib" }
-gds = "$tile_work/results/asap7/fec_tile/base/6_final.gds"
+gds = "$tile_work/results/asap7/fec_tile/eco/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,11 +3,13 @@ design = "designs/fec_tile.json"
 
 [vars]
 work = "build/fec_tile"
+# the engineering change's variant holds the sign-off database
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/fec_tile/base/1_2_yosys.v"
-odb = "$work/results/asap7/fec_tile/base/6_final.odb"
-gds = "$work/results/asap7/fec_tile/base/6_final.gds"
+odb = "$work/results/asap7/fec_tile/$variant/6_final.odb"
+gds = "$work/results/asap7/fec_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

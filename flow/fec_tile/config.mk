@@ -61,3 +61,12 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 # Flat timing across both levels reads hold inside a tile a few ps worse than the tile alone, so hold is
 # repaired with 10 ps to spare.
 export HOLD_SLACK_MARGIN = 10
+
+# engineering change on the routed tile
+# The routed loop read 46 ps worse than at global route (run tile-5), so setup is repaired again on the
+# extracted wires, with a margin for the wires that the change itself reroutes.
+export ECO_SETUP_MARGIN = 20
+# Repair swapped Vt freely and left 32.6% SLVT (run tile-5). Cells with this much slack go back to LVT
+# until the share is under the target, which leaves a margin below the limit of 28%.
+export ECO_VT_SLACK = 60
+export ECO_VT_TARGET = 0.26

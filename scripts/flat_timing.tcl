@@ -1,0 +1,230 @@
+# usage: sta -exit scripts/flat_timing.tcl, with TOP_NETLIST, TOP_SPEF, TILE_NETLIST, TILE_SPEF, MODE (func or shift)
+# and CORNER (SS or FF) set in the environment
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+cd $project
+set start [clock seconds]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+
+proc finish {verdict reason} {
+  global mode corner start
+  puts "run time [expr {[clock seconds] - $start}] s"
+  puts "$verdict flat_timing $mode $corner $reason"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+proc slack_text {slack} {
+  if {$slack > 1e9} {
+    return "none"
+  }
+  return [format "%.1f" $slack]
+}
+
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+  finish FAIL "MODE must be func or shift and CORNER SS or FF"
+}
+
+# A development switch: the top's nets take a placement estimate or no wire at all. The verdict then fails
+# whatever the slack, because the top was not extracted.
+set estimate [expr {[info exists ::env(FLAT_TOP_WIRELOAD)] && $::env(FLAT_TOP_WIRELOAD) eq "estimate"}]
+
+foreach name {TOP_NETLIST TILE_NETLIST TILE_SPEF TOP_SPEF} {
+  if {$name eq "TOP_SPEF" && $estimate && (![info exists ::env(TOP_SPEF)] || $::env(TOP_SPEF) eq "")} {
+    continue
+  }
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    finish FAIL "missing $name [expr {[info exists ::env($name)] ? $::env($name) : {(not set)}}]"
+  }
+}
+
+# libraries of the corner, all three flavours
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+    if {[llength $lib] != 1} {
+      finish FAIL "missing Liberty for $group $vt $corner under $lib_dir"
+    }
+    read_liberty $lib
+  }
+}
+
+# both netlists, each tile instance linked to the routed tile
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -no_black_boxes fec_decoder
+if {![sta::network_is_linked]} {
+  finish FAIL "fec_decoder did not link"
+}
+
+set unlinked 0
+set leaves [sta::leaf_instance_iterator]
+while {[$leaves has_next]} {
+  set instance [$leaves next]
+  if {[$instance liberty_cell] eq "NULL"} {
+    puts "unlinked [get_full_name $instance] [get_name [$instance cell]]"
+    incr unlinked
+  }
+}
+$leaves finish
+if {$unlinked} {
+  finish FAIL "$unlinked instances without a Liberty cell"
+}
+
+set tiles [get_cells -filter "ref_name == fec_tile" *]
+if {[llength $tiles] != 8} {
+  finish FAIL "[llength $tiles] fec_tile instances in the top, 8 expected"
+}
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} {
+    finish FAIL "[get_full_name $tile] did not link to the tile netlist"
+  }
+}
+puts "linked [sta::network_leaf_instance_count] leaf instances, [llength $tiles] tiles"
+
+# parasitics, the top's own and one copy of the tile's for each instance
+if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# Drivers that reach no load (clock tree dummy loads, scan ports not yet stitched) carry no parasitics and
+# are left out of the count.
+proc drives_load {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated_top 0
+set unannotated_tile 0
+set unloaded 0
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    continue
+  }
+  if {![drives_load $driver]} {
+    incr unloaded
+  } elseif {[regexp {^g_lane\\\[[0-9]+\\\]\.u_tile/} $driver]} {
+    incr unannotated_tile
+    lappend unannotated $driver
+  } else {
+    incr unannotated_top
+    lappend unannotated $driver
+  }
+}
+foreach driver [lrange $unannotated 0 19] {
+  puts "unannotated $driver"
+}
+puts "unannotated drivers with loads: top $unannotated_top, tiles $unannotated_tile ($unloaded drivers without loads left out)"
+if {$unannotated_tile} {
+  finish FAIL "$unannotated_tile tile drivers without parasitics from $::env(TILE_SPEF)"
+}
+if {$unannotated_top && !$estimate} {
+  finish FAIL "$unannotated_top top drivers without parasitics from [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : {(not set)}}]"
+}
+
+# constraints of the mode, with the tree built
+set ::clock_tree_built 1
+read_sdc $project/constraints/fec_decoder_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# slack by clock, all endpoints and tile endpoints
+set endpoints [sta::endpoints]
+set worst_setup 1e30
+set worst_hold 1e30
+foreach clock {clk tx_clk} {
+  foreach side {max min} {
+    set worst [dict create all 1e30 tiles 1e30]
+    set total [dict create all 0.0 tiles 0.0]
+    set failing [dict create all 0 tiles 0]
+    foreach pin $endpoints {
+      set slack [sta::endpoint_slack $pin $clock $side]
+      set levels [expr {[string match {g_lane\[*\].u_tile/*} [get_full_name $pin]] ? {all tiles} : {all}}]
+      foreach level $levels {
+        if {$slack < [dict get $worst $level]} {
+          dict set worst $level $slack
+        }
+        if {$slack < 0} {
+          dict set total $level [expr {[dict get $total $level] + $slack}]
+          dict incr failing $level
+        }
+      }
+    }
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach level {all tiles} {
+      puts [format "clock %s %s %s: wns %s tns %.1f failing %d" $clock $check \
+        [expr {$level eq "all" ? "all endpoints" : "tile endpoints"}] \
+        [slack_text [dict get $worst $level]] [dict get $total $level] [dict get $failing $level]]
+    }
+    if {$side eq "max"} {
+      set worst_setup [expr {min($worst_setup, [dict get $worst all])}]
+    } else {
+      set worst_hold [expr {min($worst_hold, [dict get $worst all])}]
+    }
+  }
+}
+
+# worst paths
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+# paths across the tile boundary
+set tile_inputs {}
+set tile_outputs {}
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects $tile] {
+    if {[regexp {/(clk|tx_clk)$} [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend tile_inputs $pin
+    } else {
+      lappend tile_outputs $pin
+    }
+  }
+}
+foreach {label pins} [list "into tiles" $tile_inputs "out of tiles" $tile_outputs] {
+  set slacks {}
+  foreach side {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+    set worst 1e30
+    foreach path_end $ends {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    lappend slacks [slack_text $worst]
+  }
+  puts "boundary $label setup [lindex $slacks 0] hold [lindex $slacks 1]"
+}
+report_checks -through $tile_inputs -path_delay min -format full_clock_expanded -digits 1
+report_checks -through $tile_outputs -path_delay min -format full_clock_expanded -digits 1
+
+# verdict
+set result "setup [slack_text $worst_setup] hold [slack_text $worst_hold]"
+if {$worst_setup > 1e9 || $worst_hold > 1e9} {
+  finish FAIL "$result: no constrained paths"
+}
+if {$estimate} {
+  finish FAIL "$result: the top had no extracted parasitics (FLAT_TOP_WIRELOAD=estimate)"
+}
+if {$corner eq "SS" && $worst_setup < 0} {
+  finish FAIL $result
+}
+if {$worst_hold < 0} {
+  finish FAIL $result
+}
+finish PASS $result
