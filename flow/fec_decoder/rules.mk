@@ -19,6 +19,8 @@ TILE_PLACED ?= $(firstword $(shell ls -t $(wildcard $(CURDIR)/$(BUILD)/fec_tile/
   $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_5_place_dp.odb \
   $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.odb) /dev/null 2>/dev/null))
 TILE_VIEW_SDC ?= constraints/fec_tile_func.sdc
+# a routed tile's extracted wires, where the flow wrote them
+TILE_SPEF ?= $(wildcard $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(TILE_PLACED))))
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-bump-map top-check top-image
 
@@ -27,13 +29,13 @@ TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,fec_tile.lef fec_tile_slow.lib fec_ti
 top-views: $(TOP_VIEW_FILES)
 
 # one corner in each session, since with several loaded every view takes the slow clock-to-output
-$(TOP_VIEW_FILES) &: $(TILE_PLACED) $(wildcard constraints/fec_tile_*.sdc) flow/fec_decoder/tile_views.tcl
+$(TOP_VIEW_FILES) &: $(TILE_PLACED) $(TILE_SPEF) $(wildcard constraints/fec_tile_*.sdc) flow/common/views.tcl
 	@test -f "$(TILE_PLACED)" || { echo "no placed tile database under $(BUILD)/fec_tile"; exit 1; }
 	mkdir -p $(TOP_VIEWS)
 	for corner in typical slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) TILE_ODB=$(TILE_PLACED) TILE_SDC=$(TILE_VIEW_SDC) \
+	  VIEW_CORNER=$$corner VIEW_DESIGN=fec_tile VIEWS_DIR=$(TOP_VIEWS) VIEW_ODB=$(TILE_PLACED) VIEW_SDC=$(TILE_VIEW_SDC) VIEW_SPEF=$(TILE_SPEF) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_splash -threads 4 -exit flow/fec_decoder/tile_views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || \
+	  openroad -no_splash -threads 4 -exit flow/common/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || \
 	  { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
@@ -56,8 +58,10 @@ top-bump-map: top-floorplan
 	BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_MAP=signoff/fec_decoder.power.toml \
 	  openroad -no_splash -exit -db $(TOP_RESULTS)/2_floorplan.odb scripts/bump_map.tcl
 
+TOP_EDGES = $(foreach edge,WEST_EDGE TILE_EDGE,$(edge)=$(shell sed -n 's/^export $(edge) = //p' flow/fec_decoder/config.mk))
+
 top-check: top-place
-	openroad -no_splash -exit -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/check_floorplan.tcl
+	$(TOP_EDGES) openroad -no_splash -exit -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/check_floorplan.tcl
 
 # layout picture of the placed top; the GUI needs a display, here a virtual one
 top-image: top-place
