@@ -1,0 +1,13 @@
+name,figure,value
+fec_tile,cell_area_um2,4896.84
+fec_tile,core_area_um2,9640.88
+fec_tile,die_area_um2,10088.2
+fec_tile,excepted_endpoints,0
+fec_tile,exceptions,2
+fec_tile,hold_slack_ns,0.006978
+fec_tile,period_ns,0.941
+fec_tile,power_mw,16.6874
+fec_tile,setup_slack_ns,0.013543
+fec_tile,synth_cells,34988
+fec_tile,timed_endpoints,10792
+fec_tile,wire_length_um,339802
