@@ -248,9 +248,10 @@ word.
 Pass-through
 ------------
 
-Each tile registers the 513-bit bus once. A word sampled by tile 0 at edge
-``n`` is driven on ``tx_out_data`` and ``tx_out_valid`` from edge ``n + 7``
-and sampled by the next stage at ``n + 8``, a latency of eight ``tx_clk``
+The top registers the 513-bit bus once at the west edge, and each tile
+registers it once more. A word sampled at the top's input at edge ``n`` is
+driven on ``tx_out_data`` and ``tx_out_valid`` from edge ``n + 8`` and
+sampled by the next stage at ``n + 9``, a latency of nine ``tx_clk``
 cycles. The data registers have no reset, so ``tx_out_data``
 follows ``tx_in_data`` in every cycle, valid or not.
 

@@ -123,9 +123,21 @@ module fec_decoder (
   assign shared_count[1] = global_count[1];
   assign shared_count[LANES-1:2] = '0;
 
+  // Pass-through ingress register. Every transmit register of the top would otherwise sit inside a tile,
+  // behind the tile's own clock tree, and tx_in would need that whole insertion delay as hold delay.
+  always_ff @(posedge tx_clk) begin
+    tx_data[0] <= tx_in_data;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      tx_valid[0] <= 1'b0;
+    end else begin
+      tx_valid[0] <= tx_in_valid;
+    end
+  end
+
   // lanes, each under its own tile
-  assign tx_data[0] = tx_in_data;
-  assign tx_valid[0] = tx_in_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [63:0]      pos_data;

@@ -8,7 +8,7 @@ module fec_decoder_tb;
   localparam int STIM_BITS = 528;
   localparam int EXPECT_BITS = 528;
   localparam int LANES = 8;
-  localparam int PASS_DEPTH = 8;
+  localparam int PASS_DEPTH = 9;
   localparam int RESET_CYCLES = 8;
   localparam int REPORT_LIMIT = 20;
   localparam real CLOCK_GHZ = 1.0625;
@@ -307,7 +307,7 @@ module fec_decoder_tb;
     decoder_done = 1'b1;
   end
 
-  // random transmit traffic against a model of the eight pass-through stages
+  // random transmit traffic against a model of the nine pass-through stages
   task automatic check_transmit(int unsigned m);
     bit failed;
     failed = 1'b0;
