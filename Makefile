@@ -111,9 +111,33 @@ signoff: tile-eco
 	$(MAKE) scan-sim
 	$(MAKE) flat-timing
 	$(MAKE) measures
+	$(MAKE) views
+
+# hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the constraints of
+# each mode as written by the timer; the top's Liberty is timed on the tile's own views
+HANDOFF = $(CURDIR)/$(BUILD)/handoff
+VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -threads 4 -exit flow/common/views.tcl
 
 views:
-	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet"; exit 1
+	for level in fec_tile fec_decoder; do \
+	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_RESULTS)); \
+	  out=$(HANDOFF)/$$level; \
+	  mkdir -p $$out; \
+	  for corner in typical slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=$$level VIEWS_DIR=$$out VIEW_ODB=$$results/6_final.odb \
+	      VIEW_SDC=constraints/$${level}_func.sdc VIEW_SPEF=$$results/6_final.spef \
+	      VIEW_MACRO_LIBS="$$([ $$level = fec_decoder ] && echo $(HANDOFF)/fec_tile/fec_tile_@CORNER@.lib)" \
+	      $(VIEW_RUN) > $$out/$$corner.log 2>&1 || { tail -20 $$out/$$corner.log; exit 1; }; \
+	  done; \
+	  mkdir -p $$out/shift; \
+	  VIEW_CORNER=slow VIEW_DESIGN=$$level VIEWS_DIR=$$out/shift VIEW_ODB=$$results/6_final.odb \
+	    VIEW_SDC=constraints/$${level}_shift.sdc VIEW_SDC_ONLY=1 \
+	    VIEW_MACRO_LIBS="$$([ $$level = fec_decoder ] && echo $(HANDOFF)/fec_tile/fec_tile_@CORNER@.lib)" \
+	    $(VIEW_RUN) > $$out/shift.log 2>&1 || { tail -20 $$out/shift.log; exit 1; }; \
+	  cp $$results/6_final.gds $$out/$$level.gds; \
+	  cp $$results/6_final.v $$out/$$level.v; \
+	  cp $$results/6_final.spef $$out/$$level.spef; \
+	done
 
 # four-state reset and scan shift simulations
 .PHONY: xsim scan-sim
@@ -123,8 +147,13 @@ xsim:
 
 SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
 
+SCAN_SIM_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_SIM_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+
 scan-sim:
 	python3 scripts/scan_sim.py $(SCAN_SIM_ODB) fec_tile --work $(CURDIR)/$(BUILD)/scan_sim/fec_tile --threads 2
+	python3 scripts/scan_sim.py $(SCAN_SIM_TOP_ODB) fec_decoder --block $(SCAN_SIM_TILE_NETLIST) \
+	  --work $(CURDIR)/$(BUILD)/scan_sim/fec_decoder --threads 2
 
 # flat timing across both levels, every mode at SS and FF
 .PHONY: flat-timing measures

@@ -1,64 +1,12 @@
 set period 941
 
-# clocks
-create_clock -name clk -period $period [get_ports clk]
-create_clock -name tx_clk -period $period [get_ports tx_clk]
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-
-# on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+source constraints/fec_decoder_clocks.sdc
 
 # mission mode holds scan_en low, so the scan muxes and the clock gates' test enables are off
 set_case_analysis 0 [get_ports scan_en]
 
-# boundary electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+source constraints/fec_decoder_ports.sdc
 
-source /opt/signoff/sdc.tcl
-set decoder_clock [at_mean_arrival clk]
-set transmit_clock [at_mean_arrival tx_clk]
-
-# ingress from the equalizer
-set ingress [get_ports {ing_data[*] ing_valid ing_frame}]
-set_input_delay {*}$decoder_clock -max [expr {0.40 * $period}] $ingress
-set_input_delay {*}$decoder_clock -min 0 $ingress
-
-# egress to the host-side PCS
-set egress [get_ports {egr_data[*] egr_valid egr_frame}]
-set_output_delay {*}$decoder_clock -max [expr {0.50 * $period}] $egress
-set_output_delay {*}$decoder_clock -min 0 $egress
-
-# decoder reset, scan enable and decoder-domain scan
-set decoder_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$decoder_clock -max [expr {0.40 * $period}] $decoder_inputs
-set_input_delay {*}$decoder_clock -min 0 $decoder_inputs
-set decoder_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$decoder_clock -max [expr {0.40 * $period}] $decoder_outputs
-set_output_delay {*}$decoder_clock -min 0 $decoder_outputs
-
-# pass-through in, west edge
-set transmit_in [get_ports {tx_in_data[*] tx_in_valid}]
-set_input_delay {*}$transmit_clock -max [expr {0.45 * $period}] $transmit_in
-set_input_delay {*}$transmit_clock -min 0 $transmit_in
-
-# pass-through out, east edge
-set transmit_out [get_ports {tx_out_data[*] tx_out_valid}]
-set_output_delay {*}$transmit_clock -max [expr {0.45 * $period}] $transmit_out
-set_output_delay {*}$transmit_clock -min 0 $transmit_out
-
-# transmit reset and transmit-domain scan
-set transmit_inputs [get_ports {tx_rst_n tx_scan_in[*]}]
-set_input_delay {*}$transmit_clock -max [expr {0.40 * $period}] $transmit_inputs
-set_input_delay {*}$transmit_clock -min 0 $transmit_inputs
-set transmit_outputs [get_ports {tx_scan_out[*]}]
-set_output_delay {*}$transmit_clock -max [expr {0.40 * $period}] $transmit_outputs
-set_output_delay {*}$transmit_clock -min 0 $transmit_outputs
+# scan enable
+set_input_delay {*}$decoder_clock -max [expr {0.40 * $period}] [get_ports scan_en]
+set_input_delay {*}$decoder_clock -min 0 [get_ports scan_en]

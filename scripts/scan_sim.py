@@ -528,6 +528,26 @@ def run(command, log_path, cwd):
         raise ScanError(f"{command[0]} ended with status {result.returncode} (log {log_path})")
 
 
+# The lengths that a level's stitching recorded on its database, one property a chain
+RECORDED_LENGTHS = """set block [ord::get_db_block]
+set out [open {path} w]
+foreach bterm [$block getBTerms] {{
+  set property [odb::dbIntProperty_find $block "scan chain [$bterm getName]"]
+  if {{$property ne "NULL"}} {{
+    puts $out "[$bterm getName] [$property getValue]"
+  }}
+}}
+close $out
+"""
+
+
+def recorded_lengths(work, index):
+    path = os.path.join(work, f"lengths_{index}.txt")
+    if not os.path.isfile(path):
+        return {}
+    return {port: int(length) for port, length in (line.split() for line in open(path) if line.strip())}
+
+
 # The netlist written from a database is named after its top module.
 def netlist_from(path, work, threads, index):
     if path.endswith(".v"):
@@ -536,6 +556,7 @@ def netlist_from(path, work, threads, index):
     script = os.path.join(work, f"netlist_{index}.tcl")
     with open(script, "w") as out:
         out.write(f"read_db {os.path.abspath(path)}\nwrite_verilog {written}\n")
+        out.write(RECORDED_LENGTHS.format(path=os.path.join(work, f"lengths_{index}.txt")))
     run(["openroad", "-no_splash", "-threads", str(threads), "-exit", script],
         os.path.join(work, f"netlist_{index}.log"), work)
     if not os.path.isfile(written):
@@ -614,18 +635,31 @@ def main():
             raise ScanError(f"no module {level} in the netlists")
         top = design.modules[level]
 
+        # A level with hardened blocks counts their chains from constants when it stitches, so every
+        # traced chain must have the length that the stitching recorded.
+        recorded = recorded_lengths(work, 0)
+        if arguments.block and not recorded:
+            raise ScanError(f"{arguments.database} records no stitched chain lengths")
         chains, errors, linked = trace_chains(design, top)
         for chain in chains:
             clocks = ", ".join(sorted(str(clock) for clock in chain["clocks"]))
+            stitched = f" (stitched {recorded[chain['start']]})" if chain["start"] in recorded else ""
             log(level, f"traced {chain['start']} -> {chain['end']}: {chain['length']} flops on {clocks}, "
-                       f"{'odd' if chain['parity'] else 'even'} parity")
+                       f"{'odd' if chain['parity'] else 'even'} parity{stitched}")
         for error in errors:
             log(level, f"FAIL {error}")
+        differing = [chain for chain in chains
+                     if chain["start"] in recorded and chain["length"] != recorded[chain["start"]]]
+        for chain in differing:
+            log(level, f"FAIL {chain['start']}: the chain holds {chain['length']} flops, "
+                       f"the stitching counted {recorded[chain['start']]}")
         total = design.scan_flop_count(top)
         plain = design.plain_flop_count(top)
         log(level, f"{len(linked)} of {total} scan flops on the chains, {plain} flops without scan")
         if errors:
             raise ScanError(f"{len(errors)} of {len(errors) + len(chains)} chains do not trace through")
+        if differing:
+            raise ScanError(f"{len(differing)} of {len(chains)} chains differ from the stitched length")
         if len(linked) != total or plain:
             raise ScanError(f"{total - len(linked)} scan flops and {plain} flops without scan are on no chain")
         for chain in chains:

@@ -169,3 +169,78 @@ proc scan_stitch {block in_port out_port flops} {
     odb::dbNet_destroy $inner
   }
 }
+
+# Connects a chain's net to a scan input. A pin that was tied leaves its tie net first, and a tie cell left
+# driving nothing is removed with its net.
+proc scan_link {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    set tie [scan_driver $old]
+    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] &&
+        [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $old
+    }
+  }
+  $iterm connect $net
+}
+
+# The net on a segment's output, created when the pin is open
+proc scan_output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set name [string trim [regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _] _]
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Drives an output port from the chain's last net, in place of the tie cell that held it low
+proc scan_drive_port {block out_port net} {
+  set port_net [scan_port_net $block $out_port]
+  set inner [scan_inner_net $port_net]
+  set tie [scan_driver $inner]
+  if {$inner eq $port_net} {
+    set bterm [$block findBTerm $out_port]
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    foreach iterm [$inner getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  if {$tie ne "NULL" && [llength [$inner getITerms]] == 1 && [llength [$inner getBTerms]] == 0} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $inner
+  }
+}
+
+# Links segments from in_port to out_port. A segment is the pair of pins where it enters and leaves: SI and
+# QN of a scan flop, or a chain's scan input and output on a hardened block.
+proc scan_stitch_segments {block in_port out_port segments} {
+  set net [scan_inner_net [scan_port_net $block $in_port]]
+  foreach segment $segments {
+    lassign $segment input output
+    scan_link $input $net
+    set net [scan_output_net $block $output]
+  }
+  scan_drive_port $block $out_port $net
+}
+
+# Strips of equal flop count, west to east
+proc scan_strips {insts strips} {
+  set by_x [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]]
+  set count [llength $by_x]
+  set result {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    lappend result [lmap item [lrange $by_x $first $last] {lindex $item 1}]
+  }
+  return $result
+}

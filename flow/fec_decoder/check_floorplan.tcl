@@ -46,9 +46,9 @@ dict for {lane inst} $tiles {
     }
 }
 set last [[dict get $tiles 7] getBBox]
-foreach {side distance} [list west [expr {[$first xMin] - [$die xMin]}] east [expr {[$die xMax] - [$last xMax]}]] {
-    if {abs([ord::dbu_to_microns $distance] - 5) > 0.5} {
-        fail "[um $distance] um from the $side die edge to the nearest tile, not 5 um"
+foreach {side distance target} [list west [expr {[$first xMin] - [$die xMin]}] $::env(WEST_EDGE) east [expr {[$die xMax] - [$last xMax]}] $::env(TILE_EDGE)] {
+    if {abs([ord::dbu_to_microns $distance] - $target) > 0.5} {
+        fail "[um $distance] um from the $side die edge to the nearest tile, not $target um"
     }
 }
 

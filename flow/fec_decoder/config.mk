@@ -9,10 +9,13 @@ export DESIGN_NICKNAME = fec_decoder
 # from its RTL, the tile would carry its local parameters, which the Liberty cell lacks.
 DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(1).json
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(shell $(call DESIGN_FILES,fec_tile)),$(shell $(call DESIGN_FILES,fec_decoder))))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/fec_decoder_func.sdc
+# The flow leaves scan_en free, with no case analysis and no input delay, so that the shift paths get hold
+# repair and the enable's net gets buffered for its load. Sign-off holds it by case analysis in each mode.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fec_decoder_flow.sdc
+export COMMON_SCAN_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # tile views, written from the tile's placed database
@@ -38,6 +41,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/fec_tile_fast.lib
 # area, which leaves room for repair, hold buffers and the clock tree.
 export TILE_CHANNEL = 10
 export TILE_EDGE = 5
+# The pass-through ingress register, 513 flops at the heights of tile 0's west pins, fills the west margin.
+export WEST_EDGE = 10
 export STRIP_HEIGHT = 25.92
 export NORTH_MARGIN = 2
 export CORE_MARGIN = 1.08
@@ -49,6 +54,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TILE_HALO = 1.08
 export MACRO_ROWS_HALO_X = $(TILE_HALO)
 export MACRO_ROWS_HALO_Y = $(TILE_HALO)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export BUMP_PITCH = 45
 export MIN_ROUTING_LAYER = M2
@@ -56,7 +62,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_MAX_LENGTH = 1400
 export PLACE_DENSITY = 0.55
 
 # M8 and M9 have no resistance in the platform, and the final report's drop analysis stops without it

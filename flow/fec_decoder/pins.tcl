@@ -70,15 +70,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
 }
 
-# control, clocks, resets and scan in the middle of the south edge
+# control, clocks, resets and the scan enable in the middle of the south edge
 set middle_ports {
     clk rst_n ing_valid ing_frame egr_valid egr_frame tx_clk tx_rst_n scan_en
-}
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend middle_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-for {set chain 0} {$chain < 4} {incr chain} {
-    lappend middle_ports "tx_scan_in\[$chain\]" "tx_scan_out\[$chain\]"
 }
 set channel_west [[[tile_of_lane 3] getBBox] xMax]
 set channel_east [[[tile_of_lane 4] getBBox] xMin]
@@ -87,6 +81,23 @@ set start [expr {($channel_west + $channel_east) / 2 - ([llength $middle_ports] 
 foreach port $middle_ports {
     place_on_track $port [$tech findLayer M5] $start south
     set start [expr {$start + $spacing}]
+}
+
+# Each chain's scan ports lie under its tile, beside the tile's own scan pins. From the middle of the edge,
+# the 330 um to tile 0 missed the functional budget of a scan input by 32 ps.
+for {set chain 0} {$chain < 16} {incr chain} {
+    set tile [tile_of_lane [expr {$chain / 2}]]
+    set tile_chain [expr {2 * ($chain % 2)}]
+    lassign [tile_pin $tile "scan_in\[$tile_chain\]"] layer x y
+    place_on_track "scan_in\[$chain\]" [vertical_layer $layer] $x south
+    lassign [tile_pin $tile "scan_out\[[expr {$tile_chain + 1}]\]"] layer x y
+    place_on_track "scan_out\[$chain\]" [vertical_layer $layer] $x south
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+    lassign [tile_pin [tile_of_lane [expr {2 * $chain}]] tx_scan_in] layer x y
+    place_on_track "tx_scan_in\[$chain\]" [vertical_layer $layer] $x south
+    lassign [tile_pin [tile_of_lane [expr {2 * $chain + 1}]] tx_scan_out] layer x y
+    place_on_track "tx_scan_out\[$chain\]" [vertical_layer $layer] $x south
 }
 
 # pass-through on the west and east edges, level with the pins of tiles 0 and 7

@@ -25,8 +25,8 @@ proc fence {name xlo ylo xhi yhi} {
     return [odb::dbGroup_create $region $name]
 }
 
-# Each lane's registers and counters go under its own tile. The edge west of tile 0 stays out of every
-# region, for the hold buffers that the tx_in paths may need.
+# Each lane's registers and counters go under its own tile. The margin west of tile 0 stays out of every
+# region, for the pass-through ingress register.
 set groups {}
 dict for {lane box} $tiles {
     set xlo [expr {$lane == 4 ? $shared_east : [$box xMin]}]

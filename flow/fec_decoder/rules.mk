@@ -11,7 +11,7 @@ TOP_VIEWS = $(TOP_WORK)/views
 TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fec_decoder/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) VIEWS_DIR=$(TOP_VIEWS) NUM_CORES=4 \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) VIEWS_DIR=$(TOP_VIEWS) NUM_CORES=8 \
   DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)'
 
 # tile views from the newest placed tile database

@@ -7,6 +7,7 @@ proc round_up {value grid} {
 set tile_master [[ord::get_db] findMaster fec_tile]
 set ::tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set ::tile_height [ord::dbu_to_microns [$tile_master getHeight]]
-set ::tile_x0 [round_up $::env(TILE_EDGE) 0.432]
+set ::tile_x0 [round_up $::env(WEST_EDGE) 0.432]
+set ::tile_east_edge [round_up $::env(TILE_EDGE) 0.432]
 set ::tile_pitch [round_up [expr {$::tile_width + $::env(TILE_CHANNEL)}] 0.432]
 set ::tile_y0 [round_up $::env(STRIP_HEIGHT) 8.64]
