@@ -101,10 +101,16 @@ and ``tb/fec_tile_tb.sv``).
        tile 0 with no top register.
      - minor
      - The top's clock tree leads each tile's clock pin by the tile's
-       insertion delay, tile inputs have a minimum budget of 0 ps, and room
-       for hold cells is left west of tile 0.
-     - run top-5 showed the hazard (``runs/fec_decoder_place.rst``); flat
-       timing at FF across both levels is not yet run
+       insertion delay, tile inputs have a minimum budget of 0 ps, and a
+       scripted step balances the tile pins and the top's registers after
+       the tree. The tile's views carry its insertion delay. The
+       pass-through gets an ingress register at the top's west edge,
+       because with every transmit register inside a tile the ``tx_in``
+       hold window was the whole tile tree, about 300 ps at SS (run top-5b);
+       the pass-through latency becomes 9 cycles.
+     - runs top-5 and top-5b showed the hazard, run top-6 the balanced trees
+       (``runs/fec_decoder_place.rst``); flat timing across both levels
+       (``make flat-timing``)
    * - R12
      - One feed point per bump overstates the top's IR drop (about 2.2%
        against 1.05%).

@@ -266,7 +266,8 @@ A word sampled at ingress at edge ``n`` is driven on egress from edge
 ``n + W + 6`` and sampled by the PCS at edge ``n + W + 7``. Latencies in this
 document count from the edge that samples a word to the edge at which the next
 stage samples the result, so the decoder's latency is ``W + 7`` cycles (12 at
-``W`` = 5), the tile's is ``W + 2`` and the pass-through's is 8. Data words,
+``W`` = 5), the tile's is ``W + 2`` and the pass-through's is 9 (one register at the
+top's west edge and one in each tile). Data words,
 header slots and responses see the same latency. The lanes are
 delayed through the align and check stages so that a header position reaches
 the tiles in the same cycle as the thresholds and chain-start flags that its
@@ -382,24 +383,34 @@ ports. Signals use M1 to M6. The core is sized at 52% utilization from the
 synthesized area with an aspect ratio (height to width) of 1.8.
 
 Top. The eight tiles stand in one row, unmirrored, with 10 um channels
-between them and 5 um to the west and east edges. The top logic is a strip
+between them, 5 um to the east edge and 10 um to the west edge. The top logic is a strip
 along the south edge. Each lane's ingress, delay and egress registers and its
 counters sit under their tile, and the aligner, packet engine and control
 delay in the middle. Lane ``k``'s ingress and egress pins lie on the south
 edge under tile ``k``. The pass-through pins of the top line up with tile 0's
-west pins and tile 7's east pins, and the 5 um west of tile 0 holds any hold
-cells that the ``tx_in`` paths need. Signals use M1 to M7, and M7 over the
+west pins and tile 7's east pins. The 10 um west of tile 0 holds the
+pass-through ingress register, each flop between its pin and tile 0's pin. Signals use M1 to M7, and M7 over the
 tiles is left to their power pins.
 
 Clock trees
 -----------
 
 Each tile has a ``clk`` tree over its window and a ``tx_clk`` tree over the
-west column of pass-through flops. The top's ``clk`` tree is built so that
-each tile's clock pin leads the top's own flops by the tile's insertion
-delay, which keeps hold on the short top-to-tile hops. The ``tx_clk`` trees of
-neighbouring tiles must be balanced, because a pass-through hop spans one
-tile.
+west column of pass-through flops. The tile's timing views are written from
+the routed tile with propagated clocks, so that every arc holds the tile's
+own insertion delay, and each view gives the mean insertion delay of both
+clocks (211.8 ps for ``clk`` and 105.3 ps for ``tx_clk`` at SS in run
+tile-6).
+
+At the top, the tree builder makes both trees, and a scripted step then
+balances them at SS. Every tile's clock pin is brought to the latest tile
+pin with buffers in front of it, and the root of the top's own register tree
+is delayed until those registers meet the tiles' flops, one tile insertion
+delay behind the pins. A lane's registers and its tile, and neighbouring
+tiles on a pass-through hop, then see the skew of one buffer step at most.
+The top's registers include the pass-through ingress register, so the
+``tx_in`` ports are timed against a register at the top's edge and not
+against tile 0's flops behind its tree.
 
 Power grid and IR drop
 ----------------------
@@ -423,9 +434,16 @@ Test
 Every flop is on a scan chain, and each chain stays in one clock domain.
 Synthesis maps flops to DFFHQN, and a scripted step swaps each for SDFH and
 stitches the chains in placement order. A tile has four decoder-domain
-chains of about 470 flops and one transmit chain of 513 at ``W`` = 5. The top links each
-tile's chains with its own flops into 16 decoder-domain chains and four
-transmit chains of at most 1,400 flops.
+chains of 468 or 469 flops and one transmit chain of 513 at ``W`` = 5. The
+top links each tile's chains with its own flops into 16 decoder-domain and
+four transmit chains of at most 1,400 flops. Decoder-domain chain ``k`` runs
+through chains ``2 (k mod 2)`` and ``2 (k mod 2) + 1`` of tile ``k / 2`` and
+then through the top's flops of strip ``k`` (1,137 to 1,139 flops).
+Transmit chain ``j`` starts on a quarter of the pass-through ingress
+register and runs through tiles ``2j`` and ``2j + 1`` (1,154 or 1,155
+flops). Its ``tx_scan_in`` port lies on the west edge at the
+north end of the register, and its ``tx_scan_out`` port under tile ``2j + 1``.
+The decoder-domain scan ports lie under their tiles. No chain ends on a flop that takes its data from a port.
 
 Sizes
 -----
@@ -464,9 +482,7 @@ planned size is corrected to 35,000 cells, and the top's to 12,600 cells
 The core is sized from the synthesized area, with each flop counted as its
 scan twin, times 1.16 for repair and the clock tree, at 52% utilization and
 an aspect ratio of 1.8. For run tile-5 that gives a tile core of 73.17 x
-131.76 um and a die of 75.33 x 133.92 um. The top die grows with the tile:
-with 10 um channels and 5 um edges, eight tiles of 75.33 um need a die of
-about 683 um by 162 um. The top's floorplan so far (run top-4, on the
-68.31 x 121.23 um tile of run tile-3) is 629.05 x 149.31 um, with the tiles
-78.624 um apart (channels of 10.314 um) and 5.184 um from the west and east
-edges, so that every tile pin lands on a top routing track.
+131.76 um and a die of 75.33 x 133.92 um. The top die follows from the tile:
+with channels of 10.206 um, 5.184 um to the east edge and 10.368 um to the
+west edge, on the 0.432 um grid that puts every tile pin on a top routing
+track, it is 689.63 x 162.00 um (run top-6).

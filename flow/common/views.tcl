@@ -32,6 +32,9 @@ if {[string match "*set_driving_cell*" [read $written]]} {
   error "the constraints of $design still set a driving cell"
 }
 close $written
+if {[info exists ::env(VIEW_SDC_ONLY)] && $::env(VIEW_SDC_ONLY)} {
+  exit
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {

@@ -93,9 +93,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lassign [tile_pin $tile "scan_out\[[expr {$tile_chain + 1}]\]"] layer x y
     place_on_track "scan_out\[$chain\]" [vertical_layer $layer] $x south
 }
+# Each transmit chain starts on the ingress register in the west margin, at its north end. From under
+# tile 6, the 530 um to that register missed the functional budget of tx_scan_in by 243 ps.
+set west_layer [lindex [tile_pin [tile_of_lane 0] tx_in_valid] 0]
+set north [expr {[[$block getDieArea] yMax] - 4 * [$west_layer getPitch]}]
 for {set chain 0} {$chain < 4} {incr chain} {
-    lassign [tile_pin [tile_of_lane [expr {2 * $chain}]] tx_scan_in] layer x y
-    place_on_track "tx_scan_in\[$chain\]" [vertical_layer $layer] $x south
+    place_on_track "tx_scan_in\[$chain\]" $west_layer [expr {$north - 2 * $chain * [$west_layer getPitch]}] west
     lassign [tile_pin [tile_of_lane [expr {2 * $chain + 1}]] tx_scan_out] layer x y
     place_on_track "tx_scan_out\[$chain\]" [vertical_layer $layer] $x south
 }
