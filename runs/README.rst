@@ -112,3 +112,57 @@ and the fix.
      - not reached
      - not recorded
      - ``fec_decoder_place.rst``
+   * - top-5b
+     - top on routed tile-5 views with propagated clocks
+     - clock tree, stopped (RSZ-0060)
+     - -306.7 after the tree
+     - not met
+     - not reached
+     - not reached
+     - not recorded
+     - ``fec_decoder_cts.rst``
+   * - top-6
+     - top with the ingress register and the balance step, tile-6 views
+     - clock tree
+     - -24.9 after the tree
+     - met (flow)
+     - not reached
+     - not reached
+     - not recorded
+     - ``fec_decoder_cts.rst``
+   * - top-7
+     - top, pin buffers under the pins
+     - clock tree, stopped (RSZ-0060)
+     - -32 (``scan_in``)
+     - not met
+     - not reached
+     - not reached
+     - not recorded
+     - ``fec_decoder_cts.rst``
+   * - top-8
+     - top, scan ports under their tiles, buffer cap 40%
+     - global route
+     - -34.9 after the tree; -242.9 / -543 at global route
+     - met (flow)
+     - 0
+     - not reached
+     - not recorded
+     - ``fec_decoder_cts.rst``
+   * - tile-7
+     - tile, 5, clean rebuild of tile-5 and its engineering change (commit ``a569189``)
+     - GDS
+     - -46.33 / -765.7 before the change (same as tile-5)
+     - +6.02 SS before the change
+     - 0
+     - 0
+     - see tile-6
+     - this table
+   * - top-9
+     - top on tile-7 views, ``tx_scan_in`` on the west edge (commit ``21fff02``), clean rebuild
+     - GDS (flow), sign-off not yet run
+     - +3.61 / 0 (flow final report, SS)
+     - met (flow)
+     - 0
+     - 0
+     - not recorded
+     - this table

@@ -12,7 +12,7 @@ TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fec_decoder/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) VIEWS_DIR=$(TOP_VIEWS) NUM_CORES=8 \
-  DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)'
+  DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)' ADDITIONAL_GDS='$(TILE_GDS)'
 
 # tile views from the newest placed tile database
 TILE_PLACED ?= $(firstword $(shell ls -t $(wildcard $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_place.odb \
@@ -20,6 +20,8 @@ TILE_PLACED ?= $(firstword $(shell ls -t $(wildcard $(CURDIR)/$(BUILD)/fec_tile/
   $(CURDIR)/$(BUILD)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.odb) /dev/null 2>/dev/null))
 TILE_VIEW_SDC ?= constraints/fec_tile_func.sdc
 # a routed tile's extracted wires, where the flow wrote them
+# the routed tile's layout, merged into the top's GDS
+TILE_GDS ?= $(wildcard $(patsubst %.odb,%.gds,$(filter %/6_final.odb,$(TILE_PLACED))))
 TILE_SPEF ?= $(wildcard $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(TILE_PLACED))))
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-bump-map top-check top-image

@@ -11,9 +11,12 @@ hooks.
 
 ![Routed tile (run tile-5): five slot bands, the pass-through column on the west edge](runs/fec_tile_routed.png)
 
-The design is **not signed off**. The tile has been routed and run through
-the sign-off command (22 checks pass; setup, mutants and the SLVT share are
-open); the top has been placed, and its clock tree is open.
+The design is **not signed off**. The tile passes 26 checks of the sign-off
+command and is open only on its control mutants (run tile-7, a clean rebuild
+at commit `a569189` of the engineering-change run tile-6). The top is routed
+to GDS on the tile's views (run top-9: 0 router violations, setup +3.61 ps at
+SS in the flow's final report), and the sign-off command, flat timing, the
+measures and the top's scan simulation have not yet been run on it.
 
 ## Targets and results
 
@@ -48,11 +51,12 @@ state reset simulation, the scan shift simulation of the tile, the
 constraints of both levels by mode, the tile flow to GDS, the top flow
 through placement, the bump map, and CI.
 
-Open, as listed in `signoff/pending`: the tile's setup (-46.3 ps) and SLVT
-share (32.6%) after routing, the tile's control mutants, the top's clock tree
-(it must lead each tile by the tile's insertion delay), the top's routing and
-sign-off, flat timing across the levels, the top's scan chains, and the
-hand-off views. RTL freeze is not declared.
+Open, as listed in `signoff/pending`: the tile's control mutants (13 of
+20), the top's whole sign-off run, flat timing across the levels, the
+measures script, the top's scan shift simulation and RTL freeze. The target
+table below still gives the tile figures of run tile-5; run tile-6
+(`runs/fec_tile_eco.rst`) has setup +13.5 ps, hold +21.4 / +7.0 ps at SS /
+FF and 25.7% SLVT at sign-off.
 
 ## Use
 
