@@ -96,6 +96,7 @@ ci:
 	rm -rf $(CI_WORK)
 	signoff run signoff/fec_tile.toml --only lock,design,bench,mutants -j 8
 	signoff run signoff/fec_decoder.toml --only lock,design,bench,mutants -j 8
+	$(MAKE) xsim
 	$(MAKE) tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile
 	signoff run signoff/fec_tile.toml --early $(CI_TILE_PLACED) --out $(BUILD)/early_tile -j 8
 	$(MAKE) top-synth TOP_WORK=$(CI_WORK)/fec_decoder TILE_PLACED=$(CI_TILE_PLACED)

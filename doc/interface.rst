@@ -240,7 +240,7 @@ alone.
 * From the first ``tx_clk`` edge at which ``tx_rst_n`` is sampled low, no
   pass-through word is accepted and ``tx_out_valid`` is low. Words in flight
   are dropped. The word in the first cycle with ``tx_rst_n`` high is
-  accepted, and ``tx_out_valid`` rises for it seven edges later.
+  accepted, and ``tx_out_valid`` rises for it eight edges later.
 
 A reset of one domain leaves the other running without a lost or repeated
 word.

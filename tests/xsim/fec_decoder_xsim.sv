@@ -6,7 +6,7 @@ module fec_decoder_xsim;
   localparam int WINDOW = 5;
   // A word sampled at edge e leaves at edge e + OUTPUT_EDGE.
   localparam int OUTPUT_EDGE = WINDOW + 6;
-  localparam int TX_OUTPUT_EDGE = 7;
+  localparam int TX_OUTPUT_EDGE = 8;
   localparam int CYCLES = 200;
   localparam int RESET_CYCLES = 4;
   localparam int RESET_AGAIN = 60;

@@ -67,7 +67,7 @@ Verilog 13, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks at both levels, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check (16 minutes) |
+| `make ci` | the test command: lock, design, bench and mutant checks at both levels, the four-state reset simulation of both levels, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check (16 minutes) |
 | `python3 -m unittest discover model` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates every vector run in `tests/cases/` |
 | `make xsim` | the four-state reset simulation of both levels |
