@@ -26,10 +26,10 @@ lib = { slow = "$views/fec_tile_slow.lib", typical = "$views/fec_tile_typical.li
 gds = "$tile_work/results/asap7/fec_tile/eco/6_final.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "fec_tile/scan_in*" = 0, "fec_tile/tx_scan_in" = 0 }
 ports = ["scan_in*", "scan_out*", "tx_scan_in*", "tx_scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched and scan_en drives the clock gates' test enable in the layout"
+reason = "scan chains are stitched and scan_en drives the clock gates' test enable in the layout; the RTL ties each tile's scan inputs low, the layout links them into the top's chains, and with scan_en low the tile reads them nowhere (its own equiv and rtl checks prove it against RTL that leaves them unread)"
 
 [[mutants.keep]]
 module = "fec_tile"

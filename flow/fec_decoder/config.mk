@@ -54,6 +54,8 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TILE_HALO = 1.08
 export MACRO_ROWS_HALO_X = $(TILE_HALO)
 export MACRO_ROWS_HALO_Y = $(TILE_HALO)
+# the power grid's halo under each tile (flow/fec_decoder/pdn.tcl)
+export TILE_PDN_HALO_SOUTH = 0.27
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export BUMP_PITCH = 45
@@ -74,3 +76,11 @@ export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Explicit sink clusters for the register tree: the tree builder's own choice (30 sinks, 50 um) left leaf
+# nets of 33 to 42 flops strung up to 140 um along the thin south strip, and 61 clock pins over the 60 ps
+# slew limit at TT in sign-off (run top-10).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
+# As in the tile: repair_design keeps 20% below the slew limit, since one pin of run top-10 ended 12 ps over
+# it at SS after extraction.
+export SLEW_MARGIN = 20

@@ -42,7 +42,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# tiles, fed from M8 down to their M7 straps
+# tiles, fed from M8 down to their M7 straps. The rows stop one halo (1.08 um) below the tiles, so the
+# strip's last ground rail lies on the halo's edge; with the full halo on the south side as well, the M5 straps
+# stopped 0.5 um short of that rail, which then had no via over the whole die and read 4.4% of drop at
+# sign-off (run top-10). The south halo of the grid is a quarter of it, so the straps cross the last rail and
+# still end 0.27 um short of the tile. Order: left, bottom, right, top.
 define_pdn_grid -name tile -macro -cells fec_tile -voltage_domains CORE \
-    -halo [lrepeat 4 $::env(TILE_HALO)]
+    -halo [list $::env(TILE_HALO) $::env(TILE_PDN_HALO_SOUTH) $::env(TILE_HALO) $::env(TILE_HALO)]
 add_pdn_connect -grid tile -layers {M7 M8}

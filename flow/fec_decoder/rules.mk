@@ -65,10 +65,24 @@ TOP_EDGES = $(foreach edge,WEST_EDGE TILE_EDGE,$(edge)=$(shell sed -n 's/^export
 top-check: top-place
 	$(TOP_EDGES) openroad -no_splash -exit -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/check_floorplan.tcl
 
-# layout picture of the placed top; the GUI needs a display, here a virtual one
+# layout pictures of the placed and the routed top, and of the routed tile; the GUI needs a display, here a
+# virtual one; ImageMagick shrinks each picture to a small indexed PNG for the repository
+IMAGE_RUN = xvfb-run -a openroad -no_splash -gui -no_settings
+
 top-image: top-place
-	IMAGE=runs/fec_decoder_place.png xvfb-run -a openroad -no_splash -gui -no_settings \
-	  -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/image.tcl
+	IMAGE=runs/fec_decoder_place.png $(IMAGE_RUN) -db $(TOP_RESULTS)/3_place.odb flow/fec_decoder/image.tcl
+
+.PHONY: top-image-routed tile-image-routed
+
+top-image-routed:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	IMAGE=runs/fec_decoder_routed.png $(IMAGE_RUN) -db $(TOP_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
+	convert runs/fec_decoder_routed.png -resize 1200x400 -colors 128 PNG8:runs/fec_decoder_routed.png
+
+tile-image-routed:
+	@test -f $(TILE_ECO_RESULTS)/6_final.odb || { echo "no routed tile at $(TILE_ECO_RESULTS)/6_final.odb"; exit 1; }
+	IMAGE=runs/fec_tile_routed.png $(IMAGE_RUN) -db $(TILE_ECO_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
+	convert runs/fec_tile_routed.png -resize 300x600 -colors 128 PNG8:runs/fec_tile_routed.png
 
 .PHONY: top-cts top-grt top-route top-final
 

@@ -122,6 +122,38 @@ foreach item $chains {
   odb::dbIntProperty_create $block "scan chain $in_port" [expr {[llength $flops] + $in_tile}]
 }
 
+# Each scan output leaves through a buffer of its own. Ports that buffer_ports saw tied low got none, and the
+# stitch then joined them straight to a chain's last flop or tile pin (14 of 20 in run top-10, which sign-off
+# fails as ports meeting logic with no buffer).
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+foreach item $chains {
+  set out_port [lindex $item 1]
+  set bterm [$block findBTerm $out_port]
+  set net [$bterm getNet]
+  set driver [scan_driver $net]
+  if {$driver eq "NULL"} {
+    error "scan: nothing drives $out_port after stitching"
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name "scan_port_[string trim [regsub -all {[^A-Za-z0-9]+} $out_port _] _]"
+  set inst [odb::dbInst_create $block $port_buffer $name]
+  set port_net [odb::dbNet_create $block "${name}_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  lassign [$driver getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "scan: $port_buffers scan outputs buffered"
+
 set unlinked 0
 foreach inst [scan_flops $block] {
   if {[[$inst findITerm SI] getNet] eq "NULL"} {
