@@ -105,7 +105,7 @@ ci:
 	$(MAKE) tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
 signoff: tile-eco
-	$(MAKE) top-final TILE_PLACED=$(TILE_ECO_RESULTS)/6_final.odb
+	$(MAKE) top-eco TILE_PLACED=$(TILE_ECO_RESULTS)/6_final.odb
 	signoff run signoff/fec_tile.toml -j 8
 	signoff run signoff/fec_decoder.toml -j 8
 	$(MAKE) xsim
@@ -121,7 +121,7 @@ VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -thread
 
 views:
 	for level in fec_tile fec_decoder; do \
-	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_RESULTS)); \
+	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_ECO_RESULTS)); \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out; \
 	  for corner in typical slow fast; do \
@@ -148,7 +148,7 @@ xsim:
 
 SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
 
-SCAN_SIM_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_SIM_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 SCAN_SIM_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
 
 scan-sim:
@@ -159,8 +159,8 @@ scan-sim:
 # flat timing across both levels, every mode at SS and FF
 .PHONY: flat-timing measures
 
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
 FLAT_TIMING_LOGS = $(BUILD)/flat_timing
@@ -184,8 +184,8 @@ flat-timing:
 # own insertion delay, measured first
 MEASURE_TILE_ODB ?= $(TILE_ECO_RESULTS)/6_final.odb
 MEASURE_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
-MEASURE_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-MEASURE_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+MEASURE_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+MEASURE_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
 MEASURE_LOGS = $(BUILD)/measures
 
 measures:

@@ -2,14 +2,16 @@ include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.power.toml"]
 design = "designs/fec_decoder.json"
 
 [vars]
+# the engineering-change variant's 6_final files are the top's sign-off database (make top-eco)
+variant = "eco"
 views = "build/fec_decoder/views"
 work = "build/fec_decoder"
 tile_work = "build/fec_tile"
 
 [files]
 synth = "$work/results/asap7/fec_decoder/base/1_2_yosys.v"
-odb = "$work/results/asap7/fec_decoder/base/6_final.odb"
-gds = "$work/results/asap7/fec_decoder/base/6_final.gds"
+odb = "$work/results/asap7/fec_decoder/$variant/6_final.odb"
+gds = "$work/results/asap7/fec_decoder/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

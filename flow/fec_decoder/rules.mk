@@ -97,3 +97,16 @@ top-route: top-views
 
 top-final: top-views
 	$(TOP_ORFS) finish
+
+# Engineering change on the routed top, in a variant of its own whose 6_final files are the top's sign-off
+# database: Vt flavours of a tile's own clock-balance buffers, with no wire moved (flow/fec_decoder/eco.tcl)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/eco
+TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=eco,$(TOP_ORFS))
+
+.PHONY: top-eco
+
+top-eco: top-final
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(TOP_RESULTS) ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=5
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) do-6_report do-gds
