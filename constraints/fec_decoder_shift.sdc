@@ -5,8 +5,13 @@ source constraints/fec_decoder_clocks.sdc
 # scan shift holds scan_en high, so every register loads from its scan input and the clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
 
-# boundary electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# boundary electrical; the hand-off views are written with no driving cell, as in fec_decoder_ports.sdc
+if {![info exists ::port_driving_cell]} {
+  set ::port_driving_cell BUFx4_ASAP7_75t_R
+}
+if {$::port_driving_cell ne ""} {
+  set_driving_cell -lib_cell $::port_driving_cell -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

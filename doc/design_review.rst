@@ -119,7 +119,9 @@ and ``tb/fec_tile_tb.sv``).
        points along it under the pad. The limit is split 0.4% to the tile and
        2.0% to the top.
      - feed points in ``signoff/fec_decoder.power.toml``; ``signoff run`` ir
-       at the tile (run tile-3, 0.44%), not yet at the top
+       at the tile (run tile-3, 0.44%; tile-8, 0.273%) and at the top (run
+       top-11: VDD 1.10%, VSS 0.95%; 4.44% on VSS in run top-10, before the
+       strip's last ground rail was strapped)
    * - S1
      - Header words are not protected by the code, so at 0.1% input errors
        40% of headers hold an error, and one wrong bit can turn a read into a

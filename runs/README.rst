@@ -166,3 +166,39 @@ and the fix.
      - 0
      - not recorded
      - this table
+   * - tile-8
+     - tile, 5, clean rebuild on a new machine (commit ``38f37c2``, same RTL and flow as tile-7)
+     - GDS, whole sign-off
+     - +13.5 / 0 sign-off (before the change -46.33 / -765.7, as tile-5)
+     - +21.4 SS / +7.0 FF sign-off
+     - 0
+     - 0
+     - 4,897 cells (sign-off)
+     - ``fec_tile_signoff.txt``
+   * - top-10
+     - top on tile-8 views, clean rebuild of top-9 (commit ``38f37c2``)
+     - GDS, whole sign-off
+     - +3.61 / 0 flow; +5.3 sign-off
+     - -0.85 FF sign-off (1 scan input)
+     - 0
+     - 0
+     - 3,294 cells (sign-off)
+     - ``fec_decoder_route.rst``
+   * - top-11
+     - top, last ground rail strapped, register-tree clusters 16 / 25 um, scan output buffers (commit ``155365b``)
+     - GDS, whole sign-off
+     - -6.10 / -6.90 flow; -1.2 sign-off (``rst_n`` into tile 1)
+     - +19.0 SS / +1.2 FF sign-off
+     - 0
+     - 0
+     - 3,400 cells (sign-off)
+     - ``fec_decoder_route.rst``
+   * - top-11 eco
+     - top-11 with three clock-balance buffers of tiles 0 and 1 from LVT to RVT (``make top-eco``)
+     - GDS, whole sign-off: OPEN (27 pass; clocks, levels open)
+     - +6.97 / 0 flow; +11.9 sign-off
+     - +19.0 SS / +1.2 FF sign-off
+     - 0
+     - 0 (no wire moved)
+     - 3,400 cells (sign-off)
+     - ``fec_decoder_route.rst``

@@ -88,3 +88,78 @@ Fixes for run top-11
 - ``flow/fec_decoder/scan_stitch.tcl``: each scan output that has no buffer of its own gets a ``BUFx4``.
 - ``constraints/fec_decoder_flow.sdc`` (flow only): scan inputs are repaired against 15 ps more hold.
 - ``signoff/fec_decoder.toml``: ``[[inserted]]`` holds the tiles' scan inputs low.
+
+Run top-11
+----------
+
+The whole top flow ran again from synthesis with these fixes (commit ``155365b``). The stitch buffered
+all 20 scan outputs (``scan: 20 scan outputs buffered``); the tree builder took the fixed clusters (201
+register sinks after clustering, against 99). The register tree came out 17 ps later than in top-10:
+
+.. code-block:: text
+
+   cts: clk balanced, tiles 464.9 439.2 441.7 465.2 443.0 440.3 470.4 460.5 ps, registers 672.5 ps
+   [INFO RSZ-0032] Inserted 7646 hold buffers.
+   final |  7 |  83 | 14 |  2 |  3 | +0.0% | -54.423 | -86.6 | -209.6 | 6 | g_lane\[0\].u_tile/rst_n   (global route)
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -6.10
+   tns max -6.90
+
+Whole sign-off (``signoff run ... --record``, drc included, 1,737 s for drc): every check that had failed
+in top-10 on its own now passes (VDD 1.10%, VSS 0.95%; 0 slew and 0 capacitance pins over; port
+buffers; equiv and rtl with the tiles' scan inputs held). Hold is met in both modes at every corner
+(+19.0 ps SS, +1.2 ps FF). Left open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001179 ns (at least 0), rst_n to g_lane[1].u_tile/rst_n; 1 of 12142 endpoints miss
+   fail port_skew/func/SS/clk: 0.047069 ns (at most 0.04705), g_lane[0].u_counters/count[4]$_SDFF_PN0_/CLK at 0.6301, mean 0.5831
+   fail port_skew/func/FF/clk: 0.047371 ns (at most 0.04705), ... 3 of 1599 port registers over
+   fail slew/func/TT: 84.757 ps (at most 60), g_lane[2].u_pipeline/ingress_data[40]$_DFF_P_/CLK; 4 of 3715 pins over
+
+Figures: 27,871 placed cells (13,596 synthesized), 3,400 um2 of top cells, 156.0 mW at TT on the workload
+with each tile at its own 16.69 mW, 0 router violations, 0 judged DRC markers, SLVT 14.2% of the top's
+cells (``make measures``).
+
+Flat timing (``make flat-timing``): func SS setup -31.8 ps (``rst_n`` into the tiles' reset flops, the
+budget reference above); func FF, shift SS and shift FF pass, hold +3.8, +5.0 and +2.8 ps. The scan-input
+hold misses of top-10 are gone. Scan shift simulation: 20 chains pass, 22,819 scan flops.
+
+``make measures`` fails 13 of the project's own balance targets: the tiles' flops against the top's
+registers, within 30 ps, read +30.1 to +65.8 ps on ``clk`` for tiles 2 to 6, and +54.5 to +90.7 ps on
+``tx_clk`` for all eight tiles. The balance step in ``flow/fec_decoder/cts.tcl`` measures at placement; the
+measures read the extracted top, where the ``tx_clk`` registers' mean is 415.0 ps against the step's
+515.5 ps. Sign-off's hold and setup on those hops pass.
+
+Engineering change on top-11
+----------------------------
+
+``make top-eco`` runs ``flow/fec_decoder/eco.tcl`` on the routed top: for each tile whose input pins miss
+setup in the flow's timing, the buffers that serve that tile's clock pin alone move to a slower Vt flavour
+of the same footprint, one at a time, each kept only if hold stays where it was. No wire moves; the final
+report and the GDS are written again.
+
+.. code-block:: text
+
+   eco: before setup -6.10 ps, hold 0.86 ps
+   eco: g_lane[0].u_tile inputs at -0.80 ps
+   eco: tile_balance_clk_265243955 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R
+   eco: g_lane[1].u_tile inputs at -6.10 ps
+   eco: tile_balance_clk_265253956 BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R
+   eco: tile_balance_clk_265133944 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R
+   eco: 3 buffers swapped; after setup 6.97 ps, hold 0.86 ps
+
+Whole sign-off of the changed database (``signoff run signoff/fec_decoder.toml -j 8 --record``, commit
+``04c3d00``), excerpt in ``fec_decoder_signoff.txt``:
+
+.. code-block:: text
+
+   pass  setup/func/SS: 0.011893 ns (at least 0), rst_n to g_lane[1].u_tile/rst_n
+   pass  hold/func/FF: 0.001207 ns (at least 0), ing_data[205] to g_lane[3].u_pipeline/ingress_data[13]$_DFF_P_/D
+   SIGNOFF OPEN fec_decoder (not signed off): 27 passed; open: clocks, levels
+
+The clock checks are as in top-11: port skew 47.07 ps at SS (1 register) and 47.37 ps at FF (3 registers)
+against 47.05 ps, and clock slew 84.8 ps at TT on 4 pins of one leaf net. Flat timing on the changed
+database: func SS setup -30.6 ps (``rst_n``, the budget reference), hold +3.8 / +7.6 / +2.3 ps (func FF,
+shift SS, shift FF). ``make measures``: 14 balance targets missed, tile 0 on ``clk`` now +39.5 ps (from
++27.7 ps), since the change makes its clock pin later. Scan shift simulation: 20 chains pass.
