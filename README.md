@@ -56,14 +56,15 @@ model on every bench run), both benches, the design review table, the four-
 state reset simulation of both levels, the scan shift simulation of both
 levels, the constraints of both levels by mode, the tile to GDS with every
 sign-off check but the control mutants, the top to GDS with every sign-off
-check but its clock checks (run top-11 eco), and CI (passed on `155365b` in
-17 min 48 s in a fresh clone with an empty HOME).
+check but its clock checks (run top-11 eco), the hand-off views of both
+levels (`make views` on tile-8 and top-11 eco: LEF, Liberty at SS, TT and
+FF, GDS, netlist, SPEF and the constraints of each mode), and CI (passed on `cbad113` in
+15 min in a fresh clone with an empty HOME).
 
 Open, as listed in `signoff/pending`: the tile's control mutants (13 of
 20); at the top port skew and clock slew; flat timing's `rst_n` budget; the
 project's own clock-balance measures between tiles and top registers (14 of
-16 over 30 ps); and RTL freeze, which waits for the top's sign-off. The
-hand-off views (`make views`) were not complete at this commit.
+16 over 30 ps); and RTL freeze, which waits for the top's sign-off.
 
 ## Use
 
@@ -84,6 +85,7 @@ Verilog 13, KLayout and Python 3.
 | `make tile-image-routed`, `make top-image-routed` | the layout pictures in `runs/` (needs `xvfb-run` and ImageMagick) |
 | `make tile-place`, `make tile-grt`, `make tile-final` | the tile flow by stage, in `build/fec_tile/` |
 | `make top-place`, `make top-cts`, `make top-final` | the top flow on the tile's views, in `build/fec_decoder/` |
+| `make views` | the hand-off views of both levels, in `build/handoff/` |
 | `make signoff` | every level to GDS, then the sign-off command at each |
 
 `build/` holds every product of the flow and is never committed.
