@@ -97,6 +97,7 @@ ci:
 	signoff run signoff/fec_tile.toml --only lock,design,bench,mutants -j 8
 	signoff run signoff/fec_decoder.toml --only lock,design,bench,mutants -j 8
 	$(MAKE) xsim
+	$(MAKE) check-scripts
 	$(MAKE) tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile
 	signoff run signoff/fec_tile.toml --early $(CI_TILE_PLACED) --out $(BUILD)/early_tile -j 8
 	$(MAKE) top-synth TOP_WORK=$(CI_WORK)/fec_decoder TILE_PLACED=$(CI_TILE_PLACED)
@@ -140,6 +141,12 @@ views:
 	  cp $$results/6_final.spef $$out/$$level.spef; \
 	done
 
+# each of the project's own checks on a bad input, which it must fail
+.PHONY: check-scripts
+
+check-scripts:
+	bash scripts/check_scripts.sh
+
 # four-state reset and scan shift simulations
 .PHONY: xsim scan-sim
 
@@ -175,13 +182,15 @@ flat-timing:
 	      TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
 	      sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -q "^PASS flat_timing $$mode $$corner" $$log || failed=1; \
-	    grep -E "^(PASS|FAIL) flat_timing|^clock |^boundary " $$log || echo "FAIL flat_timing $$mode $$corner: no verdict in $$log"; \
+	    grep -E "^(PASS|FAIL) flat_timing|^clock |^boundary |^reference " $$log || echo "FAIL flat_timing $$mode $$corner: no verdict in $$log"; \
 	  done; \
 	done; \
 	exit $$failed
 
 # targets that the sign-off command does not measure; the top compares its tiles' flops against the tile's
-# own insertion delay, measured first
+# insertion delay at SS as its views give it, from an ideal clock pin: the tile's own measure counts the clock
+# port's driving cell as well (247.0 against 211.8 ps in run tile-8), which the tile does not see inside the
+# top, where a buffer beside the pin drives it; flat timing reports the same agreement from both netlists
 MEASURE_TILE_ODB ?= $(TILE_ECO_RESULTS)/6_final.odb
 MEASURE_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
 MEASURE_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
@@ -195,8 +204,9 @@ measures:
 	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_tile.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL) measure" $(MEASURE_LOGS)/fec_tile.log || true; \
 	grep -q "^PASS measures fec_tile" $(MEASURE_LOGS)/fec_tile.log || failed=1; \
-	clk=$$(sed -n 's/^[A-Z]* measure clk_insertion_mean \([0-9.]*\)ps.*/\1/p' $(MEASURE_LOGS)/fec_tile.log); \
-	tx_clk=$$(sed -n 's/^[A-Z]* measure tx_clk_insertion_mean \([0-9.]*\)ps.*/\1/p' $(MEASURE_LOGS)/fec_tile.log); \
+	clk=$$(sed -n 's/^clk \([0-9.]*\)$$/\1/p' $(TOP_VIEWS)/fec_tile_slow.latency); \
+	tx_clk=$$(sed -n 's/^tx_clk \([0-9.]*\)$$/\1/p' $(TOP_VIEWS)/fec_tile_slow.latency); \
+	[ -n "$$clk" ] && [ -n "$$tx_clk" ] || { echo "FAIL measures: no tile insertion in $(TOP_VIEWS)/fec_tile_slow.latency"; failed=1; }; \
 	LEVEL=fec_decoder ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) TILE_LIB=$(TOP_VIEWS)/fec_tile_slow.lib \
 	  TILE_CLK_INSERTION_PS=$$clk TILE_TX_CLK_INSERTION_PS=$$tx_clk \
 	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_decoder.log 2>&1 || failed=1; \

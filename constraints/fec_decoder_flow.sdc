@@ -9,5 +9,17 @@ source constraints/fec_decoder_ports.sdc
 # Flow only, not sign-off: scan inputs enter a tile's chain through the top's buffers alone. Flat timing of
 # run top-10 read their hold up to 4 ps worse than sign-off on the tile's views (shift, FF: -4.5 against
 # -0.85 ps); the cause of that difference is not yet found. The flow repairs them against 15 ps more.
-set_input_delay {*}$decoder_clock -min -15 [get_ports {scan_in[*]}]
-set_input_delay {*}$transmit_clock -min -15 [get_ports {tx_scan_in[*]}]
+# An engineering change sets ::flow_margins to 0 to judge its edits against sign-off's budgets alone.
+if {![info exists ::flow_margins] || $::flow_margins} {
+  set_input_delay {*}$decoder_clock -min -15 [get_ports {scan_in[*]}]
+  set_input_delay {*}$transmit_clock -min -15 [get_ports {tx_scan_in[*]}]
+}
+
+# Flow only, not sign-off: the resets enter every tile unregistered, through the strip's buffers. Flat timing
+# of run top-11 eco read rst_n into tile 7 34 ps worse at SS than sign-off on the tile's views (-22.4 against
+# +11.9 ps): the derates of the tile's own clock and data paths are not in its Liberty model. The flow
+# repairs both resets against 40 ps more of input delay.
+if {![info exists ::flow_margins] || $::flow_margins} {
+  set_input_delay {*}$decoder_clock -max [expr {0.40 * $period + 40}] [get_ports rst_n]
+  set_input_delay {*}$transmit_clock -max [expr {0.40 * $period + 40}] [get_ports tx_rst_n]
+}

@@ -9,8 +9,16 @@ if {$::port_driving_cell ne ""} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set decoder_clock [at_mean_arrival clk]
-set transmit_clock [at_mean_arrival tx_clk]
+# Port budgets count from the mean clock arrival of the top's own registers. Flat timing across both levels
+# (scripts/flat_timing.tcl) sees the tiles' flops as well, and names the register nearest the top's mean in
+# ::port_reference, so that it times the same budgets that the top is signed off against.
+if {[info exists ::port_reference]} {
+  set decoder_clock [dict get $::port_reference clk]
+  set transmit_clock [dict get $::port_reference tx_clk]
+} else {
+  set decoder_clock [at_mean_arrival clk]
+  set transmit_clock [at_mean_arrival tx_clk]
+}
 
 # ingress from the equalizer
 set ingress [get_ports {ing_data[*] ing_valid ing_frame}]

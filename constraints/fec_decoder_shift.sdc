@@ -15,8 +15,14 @@ if {$::port_driving_cell ne ""} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set decoder_clock [at_mean_arrival clk]
-set transmit_clock [at_mean_arrival tx_clk]
+# the reference register of the port budgets, as in fec_decoder_ports.sdc
+if {[info exists ::port_reference]} {
+  set decoder_clock [dict get $::port_reference clk]
+  set transmit_clock [dict get $::port_reference tx_clk]
+} else {
+  set decoder_clock [at_mean_arrival clk]
+  set transmit_clock [at_mean_arrival tx_clk]
+}
 
 # decoder-domain ports
 set decoder_inputs [get_ports {ing_data[*] ing_valid ing_frame rst_n scan_en scan_in[*]}]

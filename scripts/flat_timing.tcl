@@ -138,8 +138,53 @@ if {$unannotated_top && !$estimate} {
   finish FAIL "$unannotated_top top drivers without parasitics from [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : {(not set)}}]"
 }
 
-# constraints of the mode, with the tree built
+# Port budget reference. Sign-off times the top on the tile's views, where the mean clock arrival that the
+# port budgets count from is the mean over the top's own registers. Flat, the tiles' 19,000 flops, clocked a
+# tile insertion delay later, would join that mean and move it (619.7 against 562.8 ps at SS in run top-10),
+# which is not the budget that the top is signed off against. The clocks are therefore created first, and the
+# register nearest the mean of the top's own registers (midpoint of early and late arrival, as sign-off takes
+# it) becomes the reference of the mode's port budgets (::port_reference in constraints/fec_decoder_ports.sdc).
+# The same pass reports how far each tile's flops are clocked from the top's registers, flat.
 set ::clock_tree_built 1
+set sdc_text [read [set sdc_file [open $project/constraints/fec_decoder_$mode.sdc]]]
+close $sdc_file
+if {![regexp -line {^set period (\S+)$} $sdc_text -> period]} {
+  finish FAIL "no 'set period' line in constraints/fec_decoder_$mode.sdc"
+}
+source $project/constraints/fec_decoder_clocks.sdc
+set_propagated_clock [all_clocks]
+set ::port_reference [dict create]
+foreach clock {clk tx_clk} {
+  set top_arrivals {}
+  set tile_arrivals [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set rise_min [get_property $pin arrival_min_rise]
+    set rise_max [get_property $pin arrival_max_rise]
+    if {$rise_min eq "" || $rise_max eq ""} continue
+    set arrival [expr {($rise_min + $rise_max) / 2}]
+    set name [get_full_name $pin]
+    if {[regexp {^g_lane\[([0-9]+)\]\.u_tile/} $name -> lane]} {
+      dict lappend tile_arrivals $lane $arrival
+    } else {
+      lappend top_arrivals [list $arrival $name]
+    }
+  }
+  if {![llength $top_arrivals]} {
+    finish FAIL "no top register is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $top_arrivals {lindex $item 0}]] / [llength $top_arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $top_arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+  dict set ::port_reference $clock [list -clock $clock -reference_pin [get_pins $nearest]]
+  puts [format "reference %s: mean of %d top registers %.1f ps, register %s" $clock [llength $top_arrivals] $mean $nearest]
+  foreach lane [lsort -integer [dict keys $tile_arrivals]] {
+    set values [dict get $tile_arrivals $lane]
+    set tile_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock agreement %s tile%d: %d flops at %.1f ps, %+.1f ps from the top's registers" \
+      $clock $lane [llength $values] $tile_mean [expr {$tile_mean - $mean}]]
+  }
+}
+
+# constraints of the mode, with the tree built
 read_sdc $project/constraints/fec_decoder_$mode.sdc
 set_propagated_clock [all_clocks]
 

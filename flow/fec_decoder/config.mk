@@ -75,6 +75,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+# the layer whose values estimate the clock wires in the balance of flow/fec_decoder/cts.tcl; empty keeps
+# the platform's estimate
+export CTS_CLOCK_WIRE_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
 # Explicit sink clusters for the register tree: the tree builder's own choice (30 sinks, 50 um) left leaf
 # nets of 33 to 42 flops strung up to 140 um along the thin south strip, and 61 clock pins over the 60 ps

@@ -1,6 +1,68 @@
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+# The platform estimates clock wires at 51 ohm/um. Against the extracted run top-11, that estimate put the
+# top's registers 99 ps (clk) and 107 ps (tx_clk) late and the tiles' pins 35 to 121 ps late at SS, so the
+# balance below aimed at the wrong arrivals; with M5's values the registers read 0 to 33 ps late and the pins
+# 10 to 33 ps (runs/fec_decoder_route.rst, run top-12).
+if {$::env(CTS_CLOCK_WIRE_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(CTS_CLOCK_WIRE_LAYER)
+}
+estimate_parasitics -placement
+
+# Leaf repair. The tree builder's clusters of at most CTS_CLUSTER_SIZE sinks leave a few sinks on a leaf buffer
+# far from them (up to 110 um along the strip in run top-11, 249 sinks beyond 30 um), whose wire then breaks
+# the clock slew limit and makes those registers late. Each such sink moves to the nearest leaf buffer of
+# the same tree that is clearly nearer and not yet full.
+proc repair_leaves {reach margin fanout_cap} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} continue
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves $tree [list $net $x $y]
+  }
+  set moved 0
+  set far 0
+  dict for {tree list} $leaves {
+    foreach leaf $list {
+      lassign $leaf net dx dy
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal] || ![$it isInputSignal]} continue
+        lassign [$it getAvgXY] found x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance <= [ord::microns_to_dbu $reach]} continue
+        incr far
+        set best ""
+        set best_distance [expr {$distance - [ord::microns_to_dbu $margin]}]
+        foreach other $list {
+          lassign $other onet ox oy
+          if {$onet eq $net} continue
+          set d [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$d < $best_distance && [llength [$onet getITerms]] - 1 < $fanout_cap} {
+            set best $onet
+            set best_distance $d
+          }
+        }
+        if {$best ne ""} {
+          $it disconnect
+          $it connect $best
+          incr moved
+        }
+      }
+    }
+  }
+  puts "cts: leaf repair moved $moved of $far sinks beyond $reach um to a nearer leaf"
+}
+
+repair_leaves 30 10 20
 estimate_parasitics -placement
 
 # Tile balance. The tree builder leaves the eight tiles' clock pins up to 145 ps apart, and a hop between

@@ -1,10 +1,37 @@
 # Metal-neutral engineering change on the routed top: a tile whose input pins miss setup gets its clock pin
-# later by slower Vt flavours of the balance buffers that serve that pin alone. A flavour swap keeps the
-# footprint and the pins, so no wire moves; only the database and the GDS are written again.
+# later by slower Vt flavours of the balance buffers that serve that pin alone, and a path that misses hold
+# takes slower flavours of its own cells. A flavour swap keeps the footprint and the pins, so no wire moves;
+# only the database and the GDS are written again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-read_sdc $::env(ECO_SOURCE)/6_final.sdc
+# The flow's constraints without the flow's own margins: the change is judged against the budgets that
+# sign-off applies, with scan_en free so that shift paths are timed as well.
+set ::clock_tree_built 1
+set ::flow_margins 0
+# Port budgets count from the register nearest the mean clock arrival, which sign-off picks in each corner's
+# session of its own. With two corners loaded here, the pick differs (by 21 ps of setup at rst_n into tile 6
+# on run top-12), so the change takes sign-off's slow-corner registers from its constraints as read.
+if {[info exists ::env(ECO_SIGNOFF_SDC)] && $::env(ECO_SIGNOFF_SDC) ne ""} {
+  set signoff_sdc [open $::env(ECO_SIGNOFF_SDC)]
+  set text [read $signoff_sdc]
+  close $signoff_sdc
+  set ::port_reference [dict create]
+  foreach {clock port} {clk rst_n tx_clk tx_rst_n} {
+    set pin ""
+    foreach line [split $text \n] {
+      if {[string match "set_input_delay *-clock \\\[get_clocks {$clock}\\\] -max *\\\[get_ports {$port}\\\]" $line]} {
+        regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+      }
+    }
+    if {$pin eq ""} {
+      error "eco: no reference register for $port in $::env(ECO_SIGNOFF_SDC)"
+    }
+    dict set ::port_reference $clock [list -clock $clock -reference_pin [get_pins $pin]]
+    puts "eco: port budgets of $clock count from $pin, as in sign-off at SS"
+  }
+}
+read_sdc constraints/fec_decoder_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
@@ -88,6 +115,62 @@ dict for {tile slack} $late {
 }
 
 puts "eco: $swapped buffers swapped; after setup [format %.2f [worst max]] ps, hold [format %.2f [worst min]] ps"
+
+# Hold. An endpoint under the hold margin takes a slower flavour on the cells of its worst hold path, from
+# the endpoint back towards the start, until it meets the margin. A swap that takes setup below its floor
+# (the setup margin, or the slack before the swap where that is lower) is undone. The launching register and
+# the clock network are left alone. Run top-12 missed hold at FF in sign-off by 0.18 ps on one input.
+proc flavour_of {master} {
+  if {[regexp {_(SL|L|R)$} [$master getName] -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+set setup_floor [expr {min($setup_margin, [worst max])}]
+proc hold_at {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack]
+}
+# endpoints and their paths' cells are collected first, since a swap invalidates the timer's path objects
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || $inst in $cells} continue
+    lappend cells $inst
+  }
+  # nearest the endpoint first, without the capturing register, nor the launching one where a register starts
+  set cells [lrange [lreverse $cells] 1 end]
+  if {![get_property [get_property $path_end startpoint] is_port]} {
+    set cells [lrange $cells 0 end-1]
+  }
+  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+}
+set held 0
+foreach miss $misses {
+  lassign $miss endpoint slack cells
+  puts "eco: hold [format %.2f $slack] ps at $endpoint, [llength $cells] cells on its path"
+  foreach inst $cells {
+    if {[hold_at $endpoint] >= $hold_margin} break
+    set master [$inst getMaster]
+    set flavour [flavour_of $master]
+    if {$flavour ni {SL L}} continue
+    set twin [$db findMaster [regsub {_(SL|L)$} [$master getName] [dict get $slower _$flavour]]]
+    if {$twin eq "NULL"} continue
+    set before_setup [worst max]
+    $inst swapMaster $twin
+    if {[worst max] < min($setup_floor, $before_setup)} {
+      $inst swapMaster $master
+      puts "eco: [$inst getName] to [$twin getName] undone for setup"
+      continue
+    }
+    incr held
+    puts "eco: [$inst getName] [$master getName] -> [$twin getName], hold at the endpoint [format %.2f [hold_at $endpoint]] ps"
+  }
+}
+puts "eco: $held cells slowed for hold; after setup [format %.2f [worst max]] ps, hold [format %.2f [worst min]] ps"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
