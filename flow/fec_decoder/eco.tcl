@@ -85,6 +85,12 @@ proc exclusive_buffers {tile clock_pin} {
 }
 
 set slower {_SL _L _L _R}
+proc flavour_of {master} {
+  if {[regexp {_(SL|L|R)$} [$master getName] -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
 set swapped 0
 dict for {tile slack} $late {
   puts "eco: $tile inputs at [format %.2f $slack] ps"
@@ -116,16 +122,62 @@ dict for {tile slack} $late {
 
 puts "eco: $swapped buffers swapped; after setup [format %.2f [worst max]] ps, hold [format %.2f [worst min]] ps"
 
+# Clock agreement. A tile's flops, clocked one tile insertion delay (from its views, at SS) after its clock
+# pin, should lie within the agreement of the top registers' mean arrival at SS (scripts/measures.tcl). A
+# tile outside it takes another flavour of the buffers that serve its clock pin alone, slower where it is
+# early and faster where it is late, one buffer at a time, each undone if hold or setup drops below its floor.
+proc slow_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow]}]
+}
+proc register_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {1e12 * [dict get $means slow]}]
+}
+set insertion [dict create]
+set latency [open $::env(VIEWS_DIR)/fec_tile_slow.latency]
+foreach line [split [string trim [read $latency]] \n] {
+  dict set insertion {*}$line
+}
+close $latency
+set agreement $::env(ECO_AGREEMENT_PS)
+set faster {_R _L _L _SL}
+set setup_floor [expr {min($setup_margin, [worst max])}]
+set aligned 0
+foreach clock {clk tx_clk} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set tile "g_lane\\\[$lane\\\].u_tile"
+    set pin "$tile/$clock"
+    set offset [expr {[slow_arrival $pin $clock] + [dict get $insertion $clock] - [register_mean $clock]}]
+    if {abs($offset) <= $agreement} continue
+    set direction [expr {$offset < 0 ? $slower : $faster}]
+    puts "eco: $tile flops on $clock at [format %+.1f $offset] ps from the top's registers"
+    foreach inst [exclusive_buffers $tile $clock] {
+      set master [$inst getMaster]
+      set flavour [flavour_of $master]
+      if {![dict exists $direction _$flavour] || [dict get $direction _$flavour] eq "_$flavour"} continue
+      set twin [$db findMaster [regsub {_(SL|L|R)$} [$master getName] [dict get $direction _$flavour]]]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[worst min] < $hold_floor || [worst max] < $setup_floor} {
+        $inst swapMaster $master
+        puts "eco: [$inst getName] to [$twin getName] undone for hold or setup"
+        continue
+      }
+      incr aligned
+      set offset [expr {[slow_arrival $pin $clock] + [dict get $insertion $clock] - [register_mean $clock]}]
+      puts "eco: [$inst getName] [$master getName] -> [$twin getName], flops at [format %+.1f $offset] ps"
+      if {abs($offset) <= $agreement} break
+    }
+  }
+}
+puts "eco: $aligned buffers swapped for clock agreement; after setup [format %.2f [worst max]] ps, hold [format %.2f [worst min]] ps"
+
 # Hold. An endpoint under the hold margin takes a slower flavour on the cells of its worst hold path, from
 # the endpoint back towards the start, until it meets the margin. A swap that takes setup below its floor
 # (the setup margin, or the slack before the swap where that is lower) is undone. The launching register and
 # the clock network are left alone. Run top-12 missed hold at FF in sign-off by 0.18 ps on one input.
-proc flavour_of {master} {
-  if {[regexp {_(SL|L|R)$} [$master getName] -> flavour]} {
-    return $flavour
-  }
-  return ""
-}
 set setup_floor [expr {min($setup_margin, [worst max])}]
 proc hold_at {endpoint} {
   return [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack]

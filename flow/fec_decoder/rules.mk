@@ -112,7 +112,7 @@ TOP_ECO_SIGNOFF = $(BUILD)/signoff/fec_decoder_$(TOP_VARIANT)
 top-eco: top-final
 	-signoff run signoff/fec_decoder.toml --only slack -D variant=$(TOP_VARIANT) --out $(TOP_ECO_SIGNOFF) -j 4
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(TOP_RESULTS) ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=5 \
+	  ECO_SOURCE=$(TOP_RESULTS) ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=5 ECO_AGREEMENT_PS=30 \
 	  ECO_SIGNOFF_SDC=$(CURDIR)/$(TOP_ECO_SIGNOFF)/timing/func/SS/effective.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report do-gds
