@@ -94,8 +94,8 @@ CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys
 
 ci:
 	rm -rf $(CI_WORK)
-	signoff run signoff/fec_tile.toml --only lock,design,bench,mutants -j 8
-	signoff run signoff/fec_decoder.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_tile -j 8
+	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top -j 8
 	$(MAKE) xsim
 	$(MAKE) check-scripts
 	$(MAKE) tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile

@@ -173,7 +173,7 @@ and the fix.
      - +21.4 SS / +7.0 FF sign-off
      - 0
      - 0
-     - 4,897 cells (sign-off)
+     - 4,897 (sign-off)
      - ``fec_tile_signoff.txt``
    * - top-10
      - top on tile-8 views, clean rebuild of top-9 (commit ``38f37c2``)
@@ -182,7 +182,7 @@ and the fix.
      - -0.85 FF sign-off (1 scan input)
      - 0
      - 0
-     - 3,294 cells (sign-off)
+     - 3,294 (sign-off)
      - ``fec_decoder_route.rst``
    * - top-11
      - top, last ground rail strapped, register-tree clusters 16 / 25 um, scan output buffers (commit ``155365b``)
@@ -191,7 +191,7 @@ and the fix.
      - +19.0 SS / +1.2 FF sign-off
      - 0
      - 0
-     - 3,400 cells (sign-off)
+     - 3,400 (sign-off)
      - ``fec_decoder_route.rst``
    * - top-11 eco
      - top-11 with three clock-balance buffers of tiles 0 and 1 from LVT to RVT (``make top-eco``)
@@ -200,5 +200,32 @@ and the fix.
      - +19.0 SS / +1.2 FF sign-off
      - 0
      - 0 (no wire moved)
-     - 3,400 cells (sign-off)
+     - 3,400 (sign-off)
+     - ``fec_decoder_route.rst``
+   * - top-12
+     - top, leaf repair of the register tree, M5 clock-wire estimate in the balance, 40 ps flow margin on the resets (commit ``81f3306``)
+     - GDS; sign-off slack and clocks
+     - +4.3 sign-off (``rst_n`` into tile 6)
+     - -0.18 FF sign-off (1 input)
+     - 0
+     - 0
+     - 3,161 (sign-off)
+     - ``fec_decoder_route.rst``
+   * - top-13
+     - as top-12 with the platform's clock-wire estimate (``CTS_CLOCK_WIRE_LAYER`` empty), a control run
+     - GDS; sign-off slack and clocks
+     - +6.2 sign-off (``ing_data[48]``)
+     - -0.11 FF sign-off (1 input)
+     - 0
+     - 0
+     - not read
+     - ``fec_decoder_route.rst``
+   * - top-12 eco
+     - top-12 with 3 ``tx_clk`` balance buffers of tiles 1 and 2 and 10 cells on input and control hold paths moved to slower Vt flavours (``make top-eco``, commit ``b20bd07``)
+     - GDS, whole sign-off: OPEN (28 pass; levels open)
+     - +4.3 sign-off
+     - +15.6 SS / +2.4 FF sign-off
+     - 0
+     - 0 (no wire moved)
+     - 3,161 (sign-off)
      - ``fec_decoder_route.rst``

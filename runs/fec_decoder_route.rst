@@ -163,3 +163,185 @@ against 47.05 ps, and clock slew 84.8 ps at TT on 4 pins of one leaf net. Flat t
 database: func SS setup -30.6 ps (``rst_n``, the budget reference), hold +3.8 / +7.6 / +2.3 ps (func FF,
 shift SS, shift FF). ``make measures``: 14 balance targets missed, tile 0 on ``clk`` now +39.5 ps (from
 +27.7 ps), since the change makes its clock pin later. Scan shift simulation: 20 chains pass.
+
+Runs top-12 and top-13: leaf repair and the clock-wire estimate
+---------------------------------------------------------------
+
+Two causes were read from the database of top-11. The tree builder's clusters of 16 left 249 register
+clock pins more than 30 um from their leaf buffer, up to 110 um (``clknet_leaf_195_clk_regs`` at x = 313
+um drove ``g_lane[2].u_pipeline/ingress_data[40]`` at x = 206 um). That wire alone gave the 84.8 ps clock
+slew, and such late sinks set the port skew. Second, the balance step in ``flow/fec_decoder/cts.tcl`` timed
+the clock wires with the platform's estimate of 51 ohm/um. On the extracted top-11 at SS, that estimate
+read the registers and the tiles' clock pins much later than extraction, and M5's values came closest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wires estimated as
+     - ``clk`` registers, mean (ps)
+     - ``tx_clk`` registers, mean (ps)
+     - tiles' clock pins, against extraction (ps)
+   * - extraction (``6_final.spef``)
+     - 622.6
+     - 444.0
+     - 0
+   * - platform default
+     - 721.6
+     - 551.2
+     - +35 to +121
+   * - M5
+     - 655.1
+     - 443.8
+     - +10 to +33
+   * - M4
+     - 664.3
+     - 463.0
+     - +21 to +46
+
+Fixes in commit ``81f3306``: after the tree, every sink beyond 30 um moves to the nearest leaf buffer of
+its tree that is at least 10 um nearer and holds fewer than 20 sinks (248 of 249 moved), and the balance
+uses M5's values (``CTS_CLOCK_WIRE_LAYER``). The flow's own constraints also give ``rst_n`` and
+``tx_rst_n`` 40 ps more input delay, since flat timing read them 34 ps worse than the views. Run top-12
+has both fixes. Run top-13 has the leaf repair and the platform's estimate, to separate the two.
+
+.. code-block:: text
+
+   cts: leaf repair moved 248 of 249 sinks beyond 30 um to a nearer leaf
+   cts: clk balanced, tiles 447.7 451.5 416.0 429.5 444.6 434.2 448.1 421.1 ps, registers 638.6 ps   (top-12)
+   cts: tx_clk balanced, tiles 402.0 386.6 386.6 401.6 388.4 384.7 383.2 383.3 ps, registers 490.1 ps
+
+Both routed with 0 violations and no global-route overflow. Slack and clock checks of sign-off
+(``--only slack,clocks`` on each routed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-11 eco
+     - top-12
+     - top-13
+   * - setup, func SS (ps)
+     - +11.9
+     - +4.3
+     - +6.2
+   * - hold, func FF (ps)
+     - +1.2
+     - -0.18 (1 input)
+     - -0.11 (1 input)
+   * - clock slew at TT (ps, limit 60)
+     - 84.8
+     - 38.5
+     - 38.7
+   * - port skew, clk at SS / FF (ps, limit 47.05)
+     - 47.07 / 47.37
+     - 41.7 / 42.9
+     - 45.4 / 45.8
+
+The leaf repair alone closes both clock checks. The M5 estimate moves the tiles' flops onto the top's
+registers: in top-12 ``make measures`` read ``clk`` within -6.6 to +28.8 ps and ``tx_clk`` within -9.7
+to -42.7 ps (two tiles beyond 30 ps, tiles 1 and 2). Top-11 eco, measured the same way (the tile's
+insertion from its views, 211.8 and 105.3 ps at SS), read -22.1 to +30.6 and +30.3 to +66.5 ps. Run top-12
+is carried on.
+
+Flat timing of run top-12
+-------------------------
+
+``scripts/flat_timing.tcl`` now takes the port budgets from the register nearest the mean of the top's own
+registers, as sign-off does on the views. Before, the mean also covered the tiles' 19,000 flops, which
+moved the reference later by 57 ps (619.7 against 562.8 ps at SS in top-10) and made the flat check and
+sign-off time different budgets. Both now pick ``g_lane[5].u_pipeline/pos_data[31]`` at SS. The script also
+prints how far each tile's flops lie from the top's registers, flat.
+
+On the changed top-12 database (before the clock-agreement step below), flat timing still fails:
+
+.. code-block:: text
+
+   FAIL flat_timing func SS setup -19.9 hold -3.1
+   FAIL flat_timing func FF setup 164.2 hold -4.1
+   boundary into tiles setup -19.9 hold 29.0        (func SS)
+   boundary out of tiles setup 199.0 hold -3.1
+
+The setup miss is ``rst_n`` into tile 6 (sign-off on the views: +4.3 ps). The hold miss at SS runs from
+tile 7's scan output into ``g_lane[7].u_pipeline/pos_data[44]/SI`` (views: +15.6 ps). A probe of the
+second path read the tile's clock-to-``scan_out[3]`` arc as 325.4 ps without derates and 309.1 ps with
+the early derate, so sign-off does derate the model's delay arcs. The same path traced flat through the
+tile's netlist takes 315 ps without derates, 10 ps less than the model, and the model is optimistic for hold
+by that much. For the setup miss, the model's setup arc on ``rst_n`` (-22.6 ps) is a check, which the
+derates do not touch. Flat, the 5% derates act on the tile's own data path (about 190 ps) and clock path
+(about 210 ps), which accounts for about 20 of the 24 ps. The 40 ps flow margin on the resets took the
+flat miss from -30.6 ps (top-11 eco) to -19.9 ps, but did not close it. The misses stay listed in
+``signoff/pending``.
+
+Engineering change on top-12 and its sign-off
+---------------------------------------------
+
+The change now reads the flow's constraints without the flow's own margins, and takes the registers that
+the port budgets count from out of a slack-only sign-off run of the routed top. Sign-off picks that
+register in each corner's session, and with two corners loaded the change had picked another one, which
+read setup at ``rst_n`` into tile 6 21 ps worse than sign-off (-16.66 against +4.26 ps). Two steps were
+added after the tile-setup step: tiles whose flops lie more than 30 ps from the top's registers take
+another flavour of their own balance buffers, and every endpoint under 5 ps of hold takes slower flavours
+of the cells on its path, from the endpoint back.
+
+.. code-block:: text
+
+   eco: before setup 4.26 ps, hold 0.24 ps
+   eco: g_lane\[1\].u_tile flops on tx_clk at -42.9 ps from the top's registers
+   eco: tile_balance_tx_clk_265804011 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R, flops at -33.2 ps
+   eco: tile_balance_tx_clk_265794010 BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R, flops at -28.6 ps
+   eco: g_lane\[2\].u_tile flops on tx_clk at -36.0 ps from the top's registers
+   eco: tile_balance_tx_clk_265824013 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R, flops at -26.3 ps
+   eco: input423 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, hold at the endpoint 2.93 ps
+   eco: 10 cells slowed for hold; after setup 4.26 ps, hold 2.35 ps
+
+Whole sign-off of the changed database (``signoff run signoff/fec_decoder.toml -j 8 --record``, commit
+``b20bd07``, excerpt in ``fec_decoder_signoff.txt``):
+
+.. code-block:: text
+
+   pass  setup/func/SS: 0.004264 ns (at least 0), rst_n to g_lane[6].u_tile/rst_n
+   pass  hold/func/FF: 0.002352 ns (at least 0), u_control/valid_line[0]$_SDFF_PN0_/QN to u_control/read_line[7]$_SDFF_PN0_/SI
+   pass  port_skew/func/SS/clk: 0.04174 ns (at most 0.04705), ... 0 of 1599 port registers over
+   pass  slew/func/TT: 38.491 ps (at most 60), tx_data[1]$_DFF_P_/CLK; 0 of 3715 pins over
+   SIGNOFF OPEN fec_decoder (not signed off): 28 passed; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-11 eco
+     - top-12 eco
+   * - setup, func SS (ps)
+     - +11.9
+     - +4.3
+   * - hold, SS / FF (ps)
+     - +19.0 / +1.2
+     - +15.6 / +2.4
+   * - port skew, clk SS / FF (ps, limit 47.05)
+     - 47.07 / 47.37
+     - 41.7 / 42.9
+   * - clock slew at TT (ps, limit 60)
+     - 84.8
+     - 38.5
+   * - IR drop, VDD / VSS
+     - 1.10% / 0.95%
+     - 1.09% / 0.95%
+   * - power at TT
+     - 156.0 mW
+     - 154.9 mW
+   * - placed cells
+     - 27,871
+     - 24,413
+   * - SLVT share (``make measures``)
+     - 14.2%
+     - 16.8%
+   * - clock balance targets missed (``make measures``)
+     - 14 of 16
+     - 0 of 16
+
+Hold repair inserted 7,027 buffers after the tree and 1,073 at global route (top-11: 7,646 and 172).
+Where the 3,458 fewer placed cells of sign-off's count come from was not traced. ``make measures`` passes, with ``clk`` at -6.6 to +28.8 ps and ``tx_clk`` at -28.5 to -9.7 ps.
+Flat, at SS, ``clk`` reads -4.2 to +35.4 ps (tiles 1, 4 and 6 above 30 ps) and ``tx_clk`` -22.8 to -8.0
+ps. The measure takes the tile's insertion from its views, timed from an ideal clock pin, while flat timing
+sees the slew of the top's pin driver as well. Flat timing fails as above (-19.9 ps setup, -3.1 and -4.1
+ps hold). The scan shift simulation passes on the changed database: 20 chains, 22,819 scan flops (1,483 s).
