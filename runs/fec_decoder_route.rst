@@ -344,4 +344,6 @@ Where the 3,458 fewer placed cells of sign-off's count come from was not traced.
 Flat, at SS, ``clk`` reads -4.2 to +35.4 ps (tiles 1, 4 and 6 above 30 ps) and ``tx_clk`` -22.8 to -8.0
 ps. The measure takes the tile's insertion from its views, timed from an ideal clock pin, while flat timing
 sees the slew of the top's pin driver as well. Flat timing fails as above (-19.9 ps setup, -3.1 and -4.1
-ps hold). The scan shift simulation passes on the changed database: 20 chains, 22,819 scan flops (1,483 s).
+ps hold). The top's cells on the three failing hold paths (``hold6894`` and ``g_lane[6].u_pipeline/_406_``
+into tile 6, ``hold6866`` out of tile 2) are already RVT, so no flavour change can close them. The scan
+shift simulation passes on the changed database: 20 chains, 22,819 scan flops (1,483 s).

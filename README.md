@@ -36,7 +36,7 @@ something.
 | tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, 0 slew or capacitance pins over | tile-8 sign-off |
 | tile power | none | 16.69 mW at TT on the tile workload | tile-8 sign-off |
 | tile cells | planned 35,000 (locked 52,000) | 34,988 synthesized, 39,802 placed | tile-8 sign-off |
-| tile utilization / aspect | 52% / 1.8 | 51.2% / 1.80 (die 75.33 x 133.92 um) | tile-8 sign-off, `make measures` |
+| tile utilization / aspect | 52% / 1.8 | 51.2% in sign-off, 50.8% in `make measures` / 1.80 (die 75.33 x 133.92 um) | tile-8 sign-off, `make measures` |
 | top power, cells | none | 154.9 mW at TT (tiles at 16.69 mW each); 13,596 cells synthesized, 24,413 placed | top-12 eco sign-off |
 | tile clock tree | skew and slew limits | clk 247 ps mean insertion, port skew 36.5 ps, slew 36.6 ps at TT | tile-8 sign-off |
 | SLVT share | at most 28% a level | tile 25.7%, top 16.8% | `make measures`, tile-8 and top-12 eco |
@@ -63,7 +63,8 @@ sign-off check but the control mutants, the top to GDS with every sign-off
 check of its own (run top-12 eco), the project's clock-balance measures, the
 hand-off views of both levels (`make views`: LEF, Liberty at SS, TT and FF,
 GDS, netlist, SPEF and the constraints of each mode), the project's own
-checks each seen to fail on a bad input (`make check-scripts`), and CI.
+checks each seen to fail on a bad input (`make check-scripts`), and CI
+(passed on `401a8e0` in 17 min in a fresh clone with an empty HOME).
 
 Open, as listed in `signoff/pending`: the tile's control mutants (13 of 20,
 the seven survivors argued in `doc/verification.rst`), which the top's
