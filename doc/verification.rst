@@ -152,6 +152,22 @@ The mutated bench binaries were also run on 51 extra random runs of 5,000
 cycles (resets, gaps, thresholds and rates from 1e-4 to 0.5), and none of
 these mutants failed one.
 
+Project checks
+--------------
+
+The checks that the sign-off command does not make are scripts of the
+project: flat timing across both levels, the scan shift simulation, the
+four-state reset simulation, the measures, the placement, floorplan and Vt
+checks, and the sign-off excerpt. ``make check-scripts`` feeds each of them a
+bad input from ``tests/cases/scripts/`` (a small hand-written tile placement
+with open supply pins, an SLVT share of 75% and a flop without scan, a chain
+broken after its first flop, a pass-through stage whose valid flop has no
+reset, a top with one tile, a report without its DRC section, and missing
+files) and passes only if each one fails with its expected message. It runs
+in CI. ``scripts/check_placed.tcl`` crashes inside ``check_power_grid``
+(signal 11) when a supply net has no shapes at all. It still exits non-zero,
+so the case input keeps one rail on each supply net.
+
 Known gaps
 ----------
 
