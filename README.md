@@ -9,9 +9,9 @@ of 12 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
 design is built in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed tile (run tile-8): five slot bands, the pass-through column on the west edge](runs/fec_tile_routed.png)
+![Routed tile (run tile-9): five slot bands, the pass-through column on the west edge](runs/fec_tile_routed.png)
 
-![Routed top (run top-14 trim): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
+![Routed top (run top-15 trim): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
 
 The design is **not signed off**. Tile figures come from commit `04c3d00` (run
 tile-8, rebuilt from a clean build folder; run tile-9, a clean rebuild on
