@@ -285,7 +285,7 @@ and the fix.
      - ``fec_tile_signoff.txt``
    * - top-15 trim
      - clean rebuild of the top from synthesis on tile-9 with the flow of commit ``1e063fb`` (``make top-trim``; agreement step at 28 ps), 2 h 58 min on 8 threads
-     - GDS, whole sign-off: OPEN (28 pass; levels open); flat timing passes; ``make measures`` passes at both levels; scan shift passes (20 chains, 2,989 s)
+     - GDS, whole sign-off: OPEN (28 pass; levels open); flat timing passes; ``make measures`` passes at both levels; scan shift passes (20 chains, 2,989 s); hand-off views of tile-9 and top-15 trim written by ``make views`` (8 min, one corner a session)
      - +14.1 sign-off; flat +13.6
      - +30.2 SS / +6.1 FF sign-off; flat +16.7 / +2.4
      - not read

@@ -66,9 +66,8 @@ four-state reset simulation of both levels, the scan shift simulation of both
 levels, the constraints of both levels by mode, the tile to GDS with every
 sign-off check but the control mutants, the top to GDS with every sign-off
 check of its own (run top-15 trim, a clean rebuild), flat timing across both
-levels in both modes at SS and FF, the project's clock-balance measures but
-one, the hand-off views
-of both levels (`make views`: LEF, Liberty at SS, TT and FF, GDS, netlist,
+levels in both modes at SS and FF, the project's clock-balance measures, the hand-off views
+of both levels (`make views` on tile-9 and top-15 trim: LEF, Liberty at SS, TT and FF, GDS, netlist,
 SPEF and the constraints of each mode), the project's own checks each seen to
 fail on a bad input (`make check-scripts`), and CI (passed on `1e063fb` in a fresh clone with an empty HOME: 41 min while a tile layout ran beside it on 8 threads, 19 min on `0100796` on an idle machine).
 
