@@ -161,7 +161,11 @@ either, since the gated flops then tick freely. The row in
 ``signoff/pending`` starts with ``tool:`` for that reason. The check was run
 again with signoff 1.6d (``signoff run signoff/fec_tile.toml --only mutants``,
 144 s): 13 of 20 caught, no others proved equivalent, and the same seven
-survivors.
+survivors. It was run once more on 2026-12-23, again with signoff 1.6d (110 s),
+with the same result. In that run's proof log, survivor 92 (row gates never
+close) differs in frame 0 from a start of zeros. Each output of the tile is
+a flop's output or a constant there, so no output can differ in frame 0, which is consistent
+with the enable net being a compared output.
 
 ``make mutant-miter`` (``scripts/mutant_miter/run.sh``) stands in for the
 proof with a bounded check. From the sign-off run's ``mutants/mutated.v`` it
@@ -185,7 +189,15 @@ search of the same miter in Verilator, from 10,800 random start states over
 16 million cycles of sparse errors, random flags, thresholds and resets, found
 no difference on any survivor, while caught mutants 93 and 95 differed in
 44,868 and 93,468 of 400,000 cycles. That search is not part of the
-repository. ``make check-scripts`` feeds the check mutant 98
+repository. Two attempts at an unbounded proof, also outside the repository, did
+not settle any survivor. The first was yosys-abc ``pdr`` after ``&scorr`` on the
+seven miters that ``make mutant-miter`` writes, one thread each. After 31 minutes
+every one was still at frame 10 or 11 with a growing clause count, and the runs
+were stopped. The second was ``&scorr`` with 2, 4 and 8 frames of induction on
+survivor 92's miter, from the arbitrary start and from a start of zeros. It
+merged at most 47 of the 3,361 flops that remain after one frame: about 970 of
+the mutant's flops are not proved equal to their unmutated twins. So
+survivor 92 still has no proof, and the stand-in stays bounded. ``make check-scripts`` feeds the check mutant 98
 (``tx_out_valid`` stuck at 1) from the tile's CI run, and the check must fail
 on it.
 
