@@ -69,16 +69,20 @@ check of its own (run top-15 trim, a clean rebuild), flat timing across both
 levels in both modes at SS and FF, the project's clock-balance measures, the hand-off views
 of both levels (`make views` on tile-9 and top-15 trim: LEF, Liberty at SS, TT and FF, GDS, netlist,
 SPEF and the constraints of each mode), the project's own checks each seen to
-fail on a bad input (`make check-scripts`), and CI (passed on `1e063fb` in a fresh clone with an empty HOME: 41 min while a tile layout ran beside it on 8 threads, 19 min on `0100796` on an idle machine).
+fail on a bad input (`make check-scripts`), and CI (passed on `e85972d` in a fresh clone with an empty HOME, 40 min with nothing else running; 19 min on `0100796` on an earlier machine; later commits change only the README).
 
 Open, as listed in `signoff/pending`: the tile's control mutants (13 of 20
 against a bar of 14), which the top's `levels` check carries. All seven
 survivors are clock-gate enable mutants. The command's proof cuts each clock
 gate and compares its enable net as an output, so it cannot find them
-equivalent, and the row is marked `tool:`. The project's bounded check
+equivalent, and the row is marked `tool:`. The check was run again on
+2026-12-23 with signoff 1.6d and gave the same 13 of 20. The project's bounded check
 (`make mutant-miter`) stands in: it finds no output difference on any of the
 seven up to 8 cycles after reset. That is not a proof, and
 `doc/verification.rst` gives its limits and the arguments for each mutant.
+Two attempts at an unbounded proof of the survivors (`pdr`, and `&scorr` with
+up to 8 frames of induction) did not settle any of them; they are recorded
+there and are not part of the repository.
 On run top-14 trim, tile 1's flops on `clk` lay +30.2 ps from the top's
 registers, 0.2 ps over the project's 30 ps. The top's change chain now aims
 its clock agreement 2 ps inside the target, and on run top-15 trim every
