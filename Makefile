@@ -92,16 +92,26 @@ CI_WORK = $(CURDIR)/$(BUILD)/ci
 CI_TILE_PLACED = $(CI_WORK)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.odb
 CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v
 
+# Two independent branches side by side, each log printed whole when its branch ends: the function checks
+# (6 threads) and the layout checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants,
+# so it follows the function checks.
+.PHONY: ci ci-function ci-layout
+
 ci:
 	rm -rf $(CI_WORK)
-	signoff run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_tile -j 8
-	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top -j 8
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_tile -j 6
+	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top -j 6
 	$(MAKE) xsim
 	$(MAKE) check-scripts
+
+ci-layout:
 	$(MAKE) tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile
-	signoff run signoff/fec_tile.toml --early $(CI_TILE_PLACED) --out $(BUILD)/early_tile -j 8
+	signoff run signoff/fec_tile.toml --early $(CI_TILE_PLACED) --out $(BUILD)/early_tile -j 6
 	$(MAKE) top-synth TOP_WORK=$(CI_WORK)/fec_decoder TILE_PLACED=$(CI_TILE_PLACED)
-	signoff run signoff/fec_decoder.toml --early $(CI_TOP_NETLIST) --out $(BUILD)/early_top -j 8 \
+	signoff run signoff/fec_decoder.toml --early $(CI_TOP_NETLIST) --out $(BUILD)/early_top -j 6 \
 	  -D views=$(BUILD)/ci/fec_decoder/views
 	$(MAKE) tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
