@@ -94,7 +94,7 @@ CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys
 
 # Two independent branches side by side, each log printed whole when its branch ends: the function checks
 # (6 threads) and the layout checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants,
-# so it follows the function checks.
+# so it follows the function checks. Inside each branch every make runs serially (-j1), as in a plain make.
 .PHONY: ci ci-function ci-layout
 
 ci:
@@ -104,16 +104,16 @@ ci:
 ci-function:
 	signoff run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_tile -j 6
 	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top -j 6
-	$(MAKE) xsim
-	$(MAKE) check-scripts
+	$(MAKE) -j1 xsim
+	$(MAKE) -j1 check-scripts
 
 ci-layout:
-	$(MAKE) tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile
+	$(MAKE) -j1 tile-global-place tile-flow-check TILE_WORK=$(CI_WORK)/fec_tile
 	signoff run signoff/fec_tile.toml --early $(CI_TILE_PLACED) --out $(BUILD)/early_tile -j 6
-	$(MAKE) top-synth TOP_WORK=$(CI_WORK)/fec_decoder TILE_PLACED=$(CI_TILE_PLACED)
+	$(MAKE) -j1 top-synth TOP_WORK=$(CI_WORK)/fec_decoder TILE_PLACED=$(CI_TILE_PLACED)
 	signoff run signoff/fec_decoder.toml --early $(CI_TOP_NETLIST) --out $(BUILD)/early_top -j 6 \
 	  -D views=$(BUILD)/ci/fec_decoder/views
-	$(MAKE) tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
+	$(MAKE) -j1 tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
 signoff: tile-eco
 	$(MAKE) top-trim TILE_PLACED=$(TILE_ECO_RESULTS)/6_final.odb
