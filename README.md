@@ -69,7 +69,7 @@ check of its own (run top-15 trim, a clean rebuild), flat timing across both
 levels in both modes at SS and FF, the project's clock-balance measures, the hand-off views
 of both levels (`make views` on tile-9 and top-15 trim: LEF, Liberty at SS, TT and FF, GDS, netlist,
 SPEF and the constraints of each mode), the project's own checks each seen to
-fail on a bad input (`make check-scripts`), and CI (passed on `e85972d` in a fresh clone with an empty HOME, 40 min with nothing else running; 19 min on `0100796` on an earlier machine; later commits change only the README).
+fail on a bad input (`make check-scripts`), and CI (passed on `1ce739b` in a fresh clone with an empty HOME in 21 min, with its function and layout checks as two branches side by side; the serial order took 40 min on `e85972d` on this machine; later commits change only the README).
 
 Open, as listed in `signoff/pending`: the tile's control mutants (13 of 20
 against a bar of 14), which the top's `levels` check carries. All seven
@@ -110,7 +110,7 @@ Verilog 13, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the four-state reset simulation of both levels, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
+| `make ci` | the test command, in two branches side by side: lock, design, bench, coverage and mutant checks at both levels, the four-state reset simulation of both levels, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
 | `python3 -m unittest discover model` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates every vector run in `tests/cases/` |
 | `make xsim` | the four-state reset simulation of both levels |
