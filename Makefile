@@ -115,16 +115,11 @@ ci-layout:
 	  -D views=$(BUILD)/ci/fec_decoder/views
 	$(MAKE) -j1 tile-floorplan-check TILE_WORK=$(CI_WORK)/fec_tile
 
-# Every check runs, whatever the one before it gave, and the target fails at the end if any failed.
+# Every check runs, whatever the one before it gave, and the target fails at the end if any failed. After the
+# tile's flow, scripts/signoff.sh runs the top's flow beside the tile's checks, and then the top's checks in
+# three branches side by side; it records each step's wall time and exit status in $(BUILD)/signoff_steps.
 signoff: tile-eco
-	$(MAKE) top-trim TILE_PLACED=$(TILE_ECO_RESULTS)/6_final.odb
-	failed=0; \
-	for step in "signoff run signoff/fec_tile.toml -j 8" "$(MAKE) mutant-miter" "signoff run signoff/fec_decoder.toml -j 8" \
-	    "$(MAKE) xsim" "$(MAKE) scan-sim" "$(MAKE) flat-timing" "$(MAKE) measures" "$(MAKE) ir-maps" "$(MAKE) views"; do \
-	  echo "signoff step: $$step"; \
-	  $$step || { echo "signoff step failed: $$step"; failed=1; }; \
-	done; \
-	exit $$failed
+	bash scripts/signoff.sh $(BUILD) $(TILE_ECO_RESULTS)/6_final.odb
 
 # hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the constraints of
 # each mode as written by the timer; the top's Liberty is timed on the tile's own views

@@ -2,10 +2,20 @@ set period 941
 
 source constraints/fec_decoder_clocks.sdc
 
-# The flow leaves scan_en free, with no case analysis and no input delay, so that the shift paths get hold
-# repair and the enable's net gets buffered for its load. Sign-off holds it low in mission mode and times it
-# in shift mode.
+# The flow leaves scan_en free, with no case analysis, so that the shift paths get hold repair. Sign-off holds
+# it low in mission mode and times it in shift mode.
 source constraints/fec_decoder_ports.sdc
+
+# Flow only, not sign-off: scan_en changes only in test, and sign-off's shift mode times it at the shift
+# period of 5 ns with a budget of 40% from clk (constraints/fec_decoder_shift.sdc). The flow has one mode, at
+# the mission period, so the enable's maximum input delay here is the shift budget less the difference of
+# the periods, which gives its paths the same setup requirement as in shift mode, 3 ns, with no timing
+# exception; its minimum input delay is shift's, so that hold repair sees the SE pins nearest the port. Left
+# with no input delay (run top-17), the enable was timed in no flow step, and its buffering became chains of
+# up to 40 buffers that missed the shift cycle by 1.29 ns (runs/fec_decoder_scan_enable.rst).
+set shift_period 5000
+set_input_delay {*}$decoder_clock -max [expr {0.40 * $shift_period - ($shift_period - $period)}] [get_ports scan_en]
+set_input_delay {*}$decoder_clock -min 0 [get_ports scan_en]
 
 # Flow only, not sign-off: scan inputs enter a tile's chain through the top's buffers alone. Flat timing of
 # run top-10 read their hold up to 4 ps worse than sign-off on the tile's views (shift, FF: -4.5 against

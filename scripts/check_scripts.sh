@@ -204,5 +204,11 @@ expect_failure scripts/ir_maps.py "a sign-off folder without pin voltages" \
   python3 scripts/ir_maps.py fec_tile --ir $scratch/missing --bound $cases/ir_bound.txt --lef $scratch/missing.lef \
     --run check-scripts --out $scratch/ir_map
 
+# make signoff's steps: one step that fails fails the whole, after every other step has run
+expect_failure scripts/signoff.sh "a make whose xsim step fails" \
+  "^FAIL signoff step xsim start .* exit 1$" "^PASS signoff step views start .* exit 0$" \
+  "^PASS signoff step top_signoff start .* exit 0$" -- \
+  env MAKE=$cases/signoff_make.sh SIGNOFF=true bash scripts/signoff.sh $scratch/signoff_build $scratch/missing.odb
+
 echo "check_scripts: $passed passed, $failed failed in $(($(date +%s) - started)) s"
 [ $failed -eq 0 ]

@@ -65,7 +65,13 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
+# the scan enable's tree (flow/fec_decoder/scan_enable_tree.tcl): about 160 leaf buffers, each at most 24 SE
+# pins, and a spine of about 20 strong buffers, at most 10 in series from the port to the far end
+export SCAN_EN_LEAF_CELL = BUFx4f_ASAP7_75t_R
+export SCAN_EN_LEAF_SINKS = 24
+export SCAN_EN_SPINE_CELL = BUFx12f_ASAP7_75t_R
+export SCAN_EN_SPINE_LEAVES = 8
 export SCAN_MAX_LENGTH = 1400
 export PLACE_DENSITY = 0.55
 
