@@ -35,3 +35,12 @@ if {![info exists ::flow_margins] || $::flow_margins} {
   set_input_delay {*}$transmit_clock -max [expr {0.40 * $period + 40}] [get_ports tx_rst_n]
 }
 
+
+# Flow only, not sign-off: scan_en's hold at the SE pins nearest the port reads worse in sign-off than in
+# the flow's repair at global route. On run top-18 the worst read +31.6 ps at FF on global-route parasitics
+# (one corner loaded, as sign-off times it), +10.2 ps on the flow's extraction after the boundary change,
+# and -1.7 ps in sign-off's shift mode, on its own extraction and with its own pick of the register that
+# the port budgets count from at FF. The flow repairs scan_en's hold against 40 ps more.
+if {![info exists ::flow_margins] || $::flow_margins} {
+  set_input_delay {*}$decoder_clock -min -40 [get_ports scan_en]
+}

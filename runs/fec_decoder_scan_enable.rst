@@ -33,3 +33,55 @@ repair. That is a change to the top flow, so the top is rebuilt from placement.
 
 The run was left to finish its change chain (``make top-trim``), so that its whole sign-off gives the
 figures of the remaining checks.
+
+Built tree, run top-18
+----------------------
+
+Commit ``8568edd`` replaces that buffering with a tree of the flow's own
+(``flow/fec_decoder/scan_enable_tree.tcl``, sourced after the scan stitch at the end of global placement):
+
+- every buffer below the port's own buffer (``input780``, ``BUFx12``) is removed: 107 at this point of run
+  top-18, in chains of up to 30;
+- the 3,723 sinks (3,715 SE pins of scan flops and the eight tiles' ``scan_en`` pins) are split by
+  recursive bisection into 156 groups of at most 24, each driven by a ``BUFx4f`` at the sink nearest the
+  group's centre;
+- the leaf buffers are split the same way into 20 groups of at most 8, each driven by a ``BUFx12f``; these
+  spine buffers chain outwards from the port, 12 to the west (along the strip and up the west margin) and 8
+  to the east, so that at most 13 buffers stand between the root and a sink.
+
+The flow's SDC gives ``scan_en`` the shift mode's setup requirement through its input delay (0.40 x 5 ns
+less the 4,059 ps by which the shift period exceeds the mission period, so 3 ns of tree at the mission
+period, with no timing exception), and the shift mode's minimum input delay of 0, so that hold repair sees
+the SE pins nearest the port.
+
+Run top-18 is the top-17 base rebuilt from global placement with this stage, on tile-10 (variant
+``setree`` in the build folder, then the routed change chain). At each stage against the base of run
+top-17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-17
+     - top-18
+   * - global placement: buffers on ``scan_en``
+     - 84 placer buffers, 30 in series
+     - 176 (156 leaves, 20 spine), 13 in series at most
+   * - clock tree: hold buffers in the database
+     - 6,886
+     - 7,156
+   * - clock tree: setup after repair, flow
+     - -48.1 ps (5 endpoints, the tiles' resets)
+     - -52.7 ps (40 endpoints, the tiles' resets)
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: setup after repair, flow
+     - -112.6 ps (259 endpoints, the tiles' resets)
+     - -101.6 ps (222 endpoints, the tiles' resets)
+   * - global route: shift mode, ``scan_en`` at 5 ns, global-route parasitics
+     - not read
+     - setup +1,275.9 ps (SS), hold +20.1 ps (FF), 3,715 endpoints
+
+The tiles' reset pins are what the boundary change's reset spine is there for
+(``flow/fec_decoder/eco_boundary.tcl``), as in every top run before.
