@@ -319,3 +319,12 @@ and the fix.
      - 0
      - 3,209 (sign-off)
      - ``fec_decoder_scan_enable.rst``
+   * - top-18
+     - top-17's base from global placement with the built ``scan_en`` tree and the shift budget in the flow's SDC (commit ``8568edd``; ``flow/fec_decoder/scan_enable_tree.tcl``), on tile-10, then ``top-trim``; route to trim 73 min on 8 threads beside other runs
+     - GDS, whole sign-off: FAIL on slack alone (shift hold at FF on ``scan_en``, -1.7 ps at 2 SE pins near the port after the boundary change); every other check run passed, DRC not read
+     - +7.1 sign-off after the boundary change; shift ``scan_en`` at GRT +1,275.9
+     - -1.7 FF shift sign-off (``scan_en``, 2 endpoints); +20.1 FF at GRT
+     - 0
+     - 0
+     - not read
+     - ``fec_decoder_scan_enable.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 fec_decoder,bench_throughput_gbps,544
-fec_decoder,cell_area_um2,3208.66
+fec_decoder,cell_area_um2,3224.69
 fec_decoder,core_area_um2,109886
 fec_decoder,die_area_um2,111721
 fec_decoder,excepted_endpoints,1026
 fec_decoder,exceptions,3
-fec_decoder,hold_slack_ns,-0.044812
+fec_decoder,hold_slack_ns,0.005326
 fec_decoder,max_delays_ns,5
 fec_decoder,period_ns,0.941
-fec_decoder,power_mw,155.091
-fec_decoder,setup_slack_ns,-1.2877
+fec_decoder,power_mw,155.305
+fec_decoder,setup_slack_ns,0.009536
 fec_decoder,synth_cells,13596
 fec_decoder,timed_endpoints,30093
-fec_decoder,wire_length_um,200554
+fec_decoder,wire_length_um,200324
 fec_tile,cell_area_um2,4896.94
 fec_tile,core_area_um2,9640.88
 fec_tile,die_area_um2,10088.2
