@@ -328,3 +328,12 @@ and the fix.
      - 0
      - not read
      - ``fec_decoder_scan_enable.rst``
+   * - top-19
+     - top-18's placement from its clock tree with 40 ps more of hold budget for ``scan_en`` in the flow's SDC (commit ``e0d0554``), on tile-10, then ``top-trim``; route to trim 78 min on 8 threads beside the release build
+     - GDS; sign-off of size, placement, routing, power, slack, exceptions, clocks, electrical and IR with ``--record``: every check run passes; flat timing passes in both modes; ``scripts/measures.tcl`` and ``scripts/scan_enable.tcl`` pass at the top
+     - +9.5 / 0 sign-off; shift +1,378.0 (``scan_en``); flat +9.6
+     - +29.4 SS / +5.3 FF sign-off, both modes; ``scan_en`` +139.5 SS / +47.9 FF; flat +12.8 / +1.3
+     - 0
+     - 0
+     - 3,225 (sign-off)
+     - ``fec_decoder_scan_enable.rst``

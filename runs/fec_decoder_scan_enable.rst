@@ -85,3 +85,68 @@ top-17:
 
 The tiles' reset pins are what the boundary change's reset spine is there for
 (``flow/fec_decoder/eco_boundary.tcl``), as in every top run before.
+
+Sign-off of run top-18 trim
+---------------------------
+
+Run top-18 went on through the routed change chain (``make top-trim``, 73 min). Its whole sign-off failed
+on one figure alone:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 330 s
+         fail hold/shift/FF: -0.001663 ns (at least 0), scan_en to u_global_counters/count[3]$_SDFF_PN0_/SE; 2 of 15344 endpoints miss, by 0.00331 ns in all
+   PASS  drc          3 of 3 items passed, 3754 s
+   SIGNOFF FAIL fec_decoder (not signed off): 27 passed; failed: slack, record; open: levels
+
+(``record`` failed because ``runs/signoff.csv`` still held top-17's slack.) The near-port SE pins of the
+shared units see the enable through three buffers, about 95 ps at FF, while their clocks arrive about 95 ps
+after the register that the port budgets count from. The same endpoints read differently at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where read
+     - Worst ``scan_en`` hold at FF
+   * - global route, one corner loaded (as sign-off times it)
+     - +31.6 ps
+   * - flow's extraction, after the boundary change
+     - +10.2 ps
+   * - sign-off, after the boundary change
+     - -1.7 ps
+
+The flow had repaired these pins to its 10 ps margin in its own view, which holds both corners and takes
+the slow corner's reference register, and its view was 33 ps kinder than sign-off's. The Vt change of
+``eco.tcl`` cannot mend them, since every cell of the tree is RVT already. Commit ``e0d0554`` gives
+``scan_en`` 40 ps more of hold budget in the flow alone (``constraints/fec_decoder_flow.sdc``); the change
+steps judge against sign-off's budgets as before.
+
+Run top-19
+----------
+
+Run top-19 takes top-18's placement from its clock tree with that budget. At global route the worst
+``scan_en`` hold at FF, one corner loaded, reads +72.8 ps, with no endpoint under 70 ps (84 were under 50 ps
+in top-18), and setup +1,893.3 ps; 0 overflow. After ``make top-trim``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run top-19 trim
+   * - sign-off setup, func / shift at SS
+     - +9.5 ps / +1,378.0 ps (``scan_en`` to ``tx_data[409]`` SE)
+   * - sign-off hold, SS / FF, both modes
+     - +29.4 / +5.3 ps
+   * - ``scripts/scan_enable.tcl``, SS
+     - setup +1,377.6 ps, hold +139.5 ps, 3,715 endpoints
+   * - ``scripts/scan_enable.tcl``, FF
+     - setup +2,003.7 ps, hold +47.9 ps
+   * - flat timing, shift at SS: ``scan_en``
+     - setup +89.6 ps, over 23,019 endpoints, 19,304 of them in tiles
+   * - flat timing, shift at FF: ``scan_en``
+     - hold +35.8 ps
+
+The flat setup figure is the slimmest: inside a tile the enable runs through the tile's own chain of 14
+``BUFx16f`` (1.4 ns at SS), after the top's tree of up to 13 buffers, and both come out of the same 3 ns
+that the port budget leaves. It passes, with under 100 ps to spare; a built tree inside the tile would give
+that figure back, and has not been made.

@@ -18,8 +18,12 @@ both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
 
 Tile figures come from run tile-10 (a clean rebuild in a fresh checkout, its
 sign-off on the constraints of commit `ad235f8`). Top figures come from run
-top-17 trim, the top rebuilt on tile-10 with the flow of commit `90ce651`, and
-its sign-off on the constraints of `bf96c17`.
+top-19 trim, the top rebuilt from its clock tree on tile-10 with the built
+`scan_en` tree and the flow of commit `e0d0554`; its sign-off ran the checks
+size, placement, routing, power, slack, exceptions, clocks, electrical and IR
+(`--record`, commit `920e5a3`). DRC and LVS of the built tree come from run
+top-18 trim, whose whole sign-off failed on one shift hold figure alone.
+The release build of version 1.0 is running; its figures replace these.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -32,18 +36,18 @@ its sign-off on the constraints of `bf96c17`.
 | tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-10 sign-off, `ad235f8` |
 | tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-10 sign-off, `ad235f8` |
 | tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-10 sign-off, `ad235f8` |
-| top setup at SS, func / shift | 0 | +6.5 ps (TNS 0) / **-1,287.7 ps** on `scan_en` (open) | top-17 trim sign-off, `bf96c17` |
-| top hold, SS / FF, func / shift | 0 | +28.0 / +6.0 ps / **-44.8 / -40.2 ps** on `scan_en` (open) | top-17 trim sign-off, `bf96c17` |
-| top `scan_en` at 5 ns, SS | 0 | setup -1,283.3 ps, hold -49.4 ps, 3,715 endpoints (open) | top-17 trim, `make measures`, `bf96c17` |
-| top clock checks | port skew 47.05 ps | clk 42.7 ps, tx_clk 30.3 ps at SS | top-17 trim sign-off, `bf96c17` |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.18% (8.25 mV), VSS 1.01% (7.05 mV) | top-17 trim sign-off, `bf96c17` |
+| top setup at SS, func / shift | 0 | +9.5 ps (TNS 0) / +1,378.0 ps (`scan_en` to `tx_data[409]` SE) | top-19 trim sign-off, `920e5a3` |
+| top hold, SS / FF, both modes | 0 | +29.4 / +5.3 ps | top-19 trim sign-off, `920e5a3` |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,377.6 / +2,003.7 ps, hold +139.5 / +47.9 ps, 3,715 endpoints | top-19 trim, `scripts/scan_enable.tcl`, `920e5a3` |
+| top clock checks | port skew 47.05 ps | clk 35.4 ps, tx_clk 31.3 ps at SS | top-19 trim sign-off, `920e5a3` |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-19 trim sign-off, `920e5a3` |
 | top IR drop per rail, every clock gate open | 2.0% | VDD 1.15%, VSS 1.38% (160.8 mW); see the note below | top-17 trim, `make measures`, `bf96c17` |
 | both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.55%, VSS 1.59% | top-17 trim and tile-10, `make measures`, `bf96c17` |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.1 mW at TT; 13,596 cells synthesized, 25,031 placed; 111,720 um2 (689.63 x 162.00 um) | top-17 trim sign-off, `bf96c17` |
-| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-17 trim sign-off, `bf96c17` |
-| flat timing across the levels | 0 | func: setup +6.5 ps at SS, hold +23.5 ps at SS, +1.0 ps at FF; shift: fails on `scan_en` (open) | `make flat-timing`, top-17 trim, `bf96c17` |
-| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, tile-10 and top-17 trim |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.0 to +26.0 ps, tx_clk -27.3 to -17.9 ps | `make measures`, top-17 trim, `bf96c17` |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized; 111,721 um2 (689.63 x 162.00 um) | top-19 trim sign-off, `920e5a3` |
+| top routing, DRC, LVS, electrical | clean | 0 router violations and 0 slew or capacitance pins over (top-19 trim); 0 judged DRC markers and LVS passes (top-18 trim) | sign-off, `920e5a3` and `8568edd` |
+| flat timing across the levels | 0 | func: setup +9.6 ps at SS, hold +12.8 ps at SS, +1.3 ps at FF; shift: setup +734.5 ps at SS, `scan_en` setup +89.6 ps at SS, hold +35.8 ps at FF | `make flat-timing`, top-19 trim, `920e5a3` |
+| SLVT share | at most 28% a level | tile 25.7%, top 16.2% | `scripts/measures.tcl`, tile-10 and top-19 trim |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk -1.4 to +28.2 ps, tx_clk -23.8 to -3.5 ps | `scripts/measures.tcl`, top-19 trim, `920e5a3` |
 | scan chains | every chain shifts | tile 5 chains (tile-10), top 20 chains, 22,819 scan flops (top-17 trim) | `make scan-sim`, `bf96c17` |
 | throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload` |
 | mutants | 85% and 70% | top 30/30 and 20/20; tile 29/30 and 13/20 (open, `tool:`) | sign-off |
@@ -74,12 +78,13 @@ notes (`doc/integration.rst`) and CI. Open:
   within its own limits (a `tool:` row). `make mutant-miter` finds no output
   difference to frame 10 after reset, which is bounded and not a proof.
 - `fec_decoder:levels`: carries the tile's open verdict.
-- The top with the timed `scan_en`: on its rebuild on tile-10 (run top-17),
-  the enable's tree, a chain of 40 repair buffers in series, reaches the
-  pass-through ingress register 3.6 ns after the pin and misses shift setup
-  by 1.29 ns at SS, and shift hold by up to 43 ps
-  (`runs/fec_decoder_scan_enable.rst`). The top needs a built `scan_en` tree
-  and a rebuild from placement.
+- The release build of version 1.0 (one `make signoff` from a clean
+  checkout into an empty build folder) is running. The top's `scan_en` now
+  has a built tree (`flow/fec_decoder/scan_enable_tree.tcl`); on run top-19
+  trim it meets the 5 ns shift cycle with +1,377.6 ps of setup at SS and
+  +47.9 ps of hold at FF (`runs/fec_decoder_scan_enable.rst`). The every-gate-
+  open figures and the scan shift simulation of the top above are still
+  those of run top-17 trim.
 - Release 1.0.
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
