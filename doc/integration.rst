@@ -8,8 +8,9 @@ logic along the south edge, runs at 1.0625 GHz and is built in ASAP7. The
 ports and their behaviour are given in :doc:`interface`, and the floorplan,
 clocking and budgets in :doc:`plan`.
 
-The current figures come from run tile-10 for the tile and run top-15 trim for
-the top (``runs/README.rst``). A few notes quote earlier runs, which are named
+The current figures come from the release build of version 1.0, runs tile-11
+and top-20 trim (``runs/release-1.0.rst``), unless a row names another run
+(``runs/README.rst``). A few notes quote earlier runs, which are named
 where they appear. Each figure is given once, with its run, so that a later
 run changes it in one place. Neither level is signed off. The sign-off
 command gives SIGNOFF OPEN at both, for the reasons listed under
@@ -226,64 +227,64 @@ and it lies inside the budgets of the block.
      - Run
    * - ``fec_decoder`` ``clk``
      - sign-off mean
-     - 609.5
-     - 468.0
-     - 387.4
-     - top-15 trim
+     - 611.8
+     - 470.2
+     - 389.8
+     - top-20 trim
    * - ``fec_decoder`` ``clk``
      - spread of the port registers
-     - 40.6
-     - 40.0
-     - 40.6
-     - top-15 trim
+     - 35.4
+     - 35.2
+     - 36.0
+     - top-20 trim
    * - ``fec_decoder`` ``tx_clk``
      - sign-off mean
-     - 491.3
-     - 395.0
-     - 340.8
-     - top-15 trim
+     - 490.1
+     - 389.2
+     - 331.6
+     - top-20 trim
    * - ``fec_decoder`` ``tx_clk``
      - spread of the port registers
-     - 34.0
-     - 26.4
-     - 21.9
-     - top-15 trim
+     - 31.3
+     - 23.9
+     - 19.6
+     - top-20 trim
    * - ``fec_decoder`` ``clk``
      - view mean (``.latency``)
-     - 590.6
-     - 455.9
-     - 378.9
-     - top-17 trim views
+     - 593.7
+     - 459.0
+     - 382.1
+     - top-20 trim views
    * - ``fec_decoder`` ``tx_clk``
      - view mean (``.latency``)
-     - 477.2
-     - 389.1
-     - 337.5
-     - top-17 trim views
+     - 460.1
+     - 372.3
+     - 321.1
+     - top-20 trim views
    * - ``fec_tile`` ``clk``
      - view mean (``.latency``)
      - 211.6
      - 164.5
      - 137.5
-     - tile-10 views
+     - tile-11 views
    * - ``fec_tile`` ``tx_clk``
      - view mean (``.latency``)
      - 105.2
      - 84.4
      - 72.6
-     - tile-10 views
+     - tile-11 views
    * - ``fec_tile`` ``clk``
      - sign-off mean
      - 247.3
      - 184.1
      - 149.8
-     - tile-10
+     - tile-11
    * - ``fec_tile`` ``tx_clk``
      - sign-off mean
      - 129.5
      - 98.3
      - 81.3
-     - tile-10
+     - tile-11
 
 Port budgets
 ------------
@@ -330,26 +331,24 @@ Sign-off drives each input with a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 4 fF. The hand-off views leave the driver out, and the driver of
 the chip is timed at the chip.
 
-.. list-table:: Worst slack against these budgets (run top-15 trim, sign-off)
+.. list-table:: Worst slack against these budgets (run top-20 trim, sign-off)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - setup, ``func``, SS
-     - +14.1 ps
-     - ``rst_n`` into a counter of lane 2
+     - +9.5 ps
+     - ``tx_rst_n`` into the transmit valid register of lane 0
    * - output setup, ``func``, SS
-     - +180.5 ps
-     - tile 7 to ``tx_out_data[404]``
-   * - hold, ``func``, FF
-     - +6.1 ps
-     - between two registers of lane 2 inside the top
+     - +173.5 ps
+     - tile 7 to ``tx_out_data[369]``
+   * - hold, ``func`` and ``shift``, FF
+     - +5.3 ps
+     - between two registers of the control unit inside the top, on a scan path
    * - setup, ``shift``, SS
-     - +2,449.5 ps
-     - ``rst_n`` into a counter of lane 2
-
-The shift-mode figure predates the current shift constraints (see `Scan`_).
+     - +1,378.0 ps
+     - ``scan_en`` to the SE pin of ``tx_data[409]``
 
 Resets
 ------
@@ -427,7 +426,7 @@ flops and one ``tx_clk`` chain of 513. The scan shift simulation
 period and checks that each bit leaves after the length of its chain,
 inverted where the chain has odd parity. The parity of each chain is traced
 from the netlist and is not recorded in the repository. The simulation passes
-on the tile of run tile-10 and on the top of run top-15 trim, where it finds
+on the tile of run tile-11 and on the top of run top-20 trim, where it finds
 22,819 scan flops on 20 chains. No chain ends on a flop that takes its data
 from a port.
 
@@ -450,9 +449,21 @@ alone, and no mode covers a scan enable that switches at the mission period.
 
 In the tile, the tree of ``scan_en`` is a chain of buffers that reaches the
 far SE pins about 1.4 ns after the pin at SS, with one hold buffer at the pin.
-On run tile-10 its own slack (``make measures``) is +1,187.7 ps for setup and
+On run tile-11 its own slack (``make measures``) is +1,187.7 ps for setup and
 +78.6 ps for hold at SS, and +24.1 ps for hold at FF, over 2,413 endpoints
 (``runs/fec_tile_scan_enable.rst``).
+
+In the top, the flow builds the tree itself after global placement
+(``flow/fec_decoder/scan_enable_tree.tcl``): 156 leaf buffers of at most 24
+sinks each, under 20 spine buffers that chain outwards from the pin, so that
+at most 13 buffers stand between the pin and an SE pin or a tile's
+``scan_en``. On run top-20 trim its own slack is +1,377.6 ps for setup and
++139.5 ps for hold at SS, and +2,003.7 ps and +47.9 ps at FF, over 3,715
+endpoints. Flat timing across both levels, where the enable runs through the
+top's tree and then the tile's chain, reads +89.6 ps of setup at SS over
+23,019 endpoints, 19,304 of them in tiles, and +35.8 ps of hold at FF
+(``runs/fec_decoder_scan_enable.rst``). The 2000 ps budget outside the block
+therefore leaves under 100 ps to spare inside it.
 
 Power
 -----
@@ -527,50 +538,50 @@ the limit and is not budgeted here.
      - 0.4%
      - 0.272% (1.91 mV)
      - 0.259% (1.81 mV)
-     - tile-10 sign-off
+     - tile-11 sign-off
    * - ``fec_tile`` drop, every clock gate open
      - 0.4%
      - 0.274% (1.92 mV)
      - 0.268% (1.88 mV)
-     - tile-10, ``make measures``
+     - tile-11, ``make measures``
    * - ``fec_decoder`` drop
      - 2.0%
-     - 1.18% (8.25 mV)
-     - 1.01% (7.05 mV)
-     - top-17 trim sign-off
+     - 1.12% (7.85 mV)
+     - 0.95% (6.66 mV)
+     - top-20 trim sign-off
    * - ``fec_decoder`` drop, every clock gate open (the project's analysis,
-       which reads VDD 1.13% and VSS 1.35% on the workload)
+       which reads VDD 1.069% and VSS 1.195% on the workload)
      - 2.0%
-     - 1.15% (8.04 mV)
-     - 1.38% (9.62 mV)
-     - top-17 trim, ``make measures``
+     - 1.083% (7.58 mV)
+     - 1.224% (8.57 mV)
+     - top-20 trim, ``make measures``
    * - both levels at 1.25 times, every clock gate open (the top's drop at
        the worst tile's pins plus the tile's own)
      - 3%
-     - 1.55%
-     - 1.59%
-     - top-17 trim and tile-10, ``make measures``
+     - 1.552%
+     - 1.589%
+     - top-20 trim and tile-11, ``make measures``
    * - ``fec_tile`` power (bench run ``tile_workload``)
      - none
      - 16.69 mW
      -
-     - tile-10 sign-off
+     - tile-11 sign-off
    * - ``fec_tile`` power, every clock gate open
      - none
      - 17.5 mW
      -
-     - tile-10, ``make measures``
+     - tile-11, ``make measures``
    * - ``fec_decoder`` power, with each tile at the tile figure (bench run
        ``workload``)
      - none
-     - 155.1 mW
+     - 155.3 mW
      -
-     - top-17 trim sign-off
+     - top-20 trim sign-off
    * - ``fec_decoder`` power, every clock gate open
      - none
-     - 160.8 mW
+     - 161.0 mW
      -
-     - top-17 trim, ``make measures``
+     - top-20 trim, ``make measures``
 
 The chip must supply each bump of the map at its site. The specification's
 design point is 1.25 times the decoder power in the table. The workload
@@ -589,7 +600,8 @@ Hand-off views
 folder for each level, from the sign-off database of each level. That is the
 engineering-change variant of the tile (``make tile-eco``) and the Vt trim of
 the top (``make top-trim``). It is the last step of ``make signoff``. The
-views of runs tile-9 and top-15 trim were written in 8 minutes. ``build/`` is
+views of the release build (runs tile-11 and top-20 trim) were written in
+159 s. ``build/`` is
 not committed, and the views themselves are not in the repository.
 
 ``flow/common/views.tcl`` writes each corner in a separate session, because
@@ -656,8 +668,8 @@ Estimates
 
 Several figures of the views are estimates. Flat timing of both netlists with
 their parasitics (``make flat-timing``) is the reference for paths across the
-edge of a tile. On run top-15 trim it passes in both modes at SS and FF, with
-a worst setup slack of +13.6 ps at SS and a worst hold slack of +2.4 ps at
+edge of a tile. On run top-20 trim it passes in both modes at SS and FF, with
+a worst setup slack of +9.6 ps at SS and a worst hold slack of +1.3 ps at
 FF.
 
 * The timing models carry no power. The power figures of this document come
@@ -683,7 +695,7 @@ FF.
 
 Sign-off traces the metal and vias of the layout to the pins of the cells,
 because the kit has no device deck for LVS. The 258 rules of the DRC deck
-leave no judged marker on run top-15 trim. The antenna check is not
+leave no judged marker on run top-20 trim. The antenna check is not
 applicable, because the kit gives no antenna rules, and the antenna data of
 the abstract has not been checked. The fault check of the sign-off command is
 not applicable either, and the hand-off carries no fault list and no test
@@ -717,7 +729,7 @@ Open items
        :doc:`verification`, section Mutants.
    * - ``fec_decoder:levels``
      - The top's level check carries the whole sign-off run of the tile
-       (tile-10), and that run is open
+       (tile-11), and that run is open
        on its control mutants.
 
 Neither row concerns the layout, the timing or the views. By the arguments in
@@ -727,11 +739,7 @@ answers them.
 The following have not been run or are not recorded, as stated in the
 sections above:
 
-* a ``scan_en`` tree of the top that meets the shift period: on run top-17
-  the enable reaches the pass-through ingress register 3.6 ns after the pin
-  and misses shift setup by 1.29 ns at SS (``runs/fec_decoder_scan_enable.rst``),
-  so until the top is rebuilt with a built tree the chip must give
-  ``scan_en`` far more than the 60% of a shift cycle that the budget leaves
-  inside the block
+* a built ``scan_en`` tree inside the tile: the tile's chain and the top's
+  tree leave +89.6 ps of the shift budget in flat timing (see `Scan`_)
 * any placement of the block in an orientation other than R0
 * the drop in the package and the bumps

@@ -337,3 +337,21 @@ and the fix.
      - 0
      - 3,225 (sign-off)
      - ``fec_decoder_scan_enable.rst``
+   * - tile-11
+     - release 1.0 build (commit ``920e5a3``, one ``make signoff`` in a fresh clone into an empty build folder); ``make tile-eco`` 2 h 08 min on 8 threads beside other runs
+     - GDS, whole sign-off: OPEN (27 pass; mutants open); every figure the same as tile-10's
+     - +13.0 / 0 sign-off; shift +1,183.6
+     - +19.9 SS / +8.1 FF sign-off
+     - 0
+     - 0
+     - 4,897 (sign-off)
+     - ``release-1.0.rst``
+   * - top-20 trim
+     - release 1.0 build on tile-11; top's flow 6,556 s; every figure the same as top-19 trim's
+     - GDS, whole sign-off: OPEN (29 pass; levels open); flat timing, measures, scan shift and views pass
+     - +9.5 / 0 sign-off; shift +1,378.0; flat +9.6
+     - +29.4 SS / +5.3 FF sign-off; flat +12.8 / +1.3
+     - 0
+     - 0
+     - 3,225 (sign-off)
+     - ``release-1.0.rst``

@@ -13,15 +13,15 @@ Closed
 * The constraints of both levels by mode. Since commit ``ad235f8`` the shift mode times ``scan_en`` with a
   budget of 40% of the period from ``clk``, and bounds its crossing to the transmit flops by one shift
   period (``runs/fec_tile_scan_enable.rst``).
-* The tile to GDS (run tile-10, a clean rebuild in a fresh checkout with an empty build folder): 26 checks
-  of the sign-off command pass, the die-area goal among them, and only the control mutants are open.
-  ``make measures`` passes on it, with ``scan_en`` timed on its own and the every-gate-open bound of power
-  and IR drop. The scan shift simulation passes on its five chains, and the bounded mutant check finds no
-  output difference on the seven survivors to frame 10.
-* The top to GDS on tile-10 (run top-17 trim): every sign-off check of its own passes but shift-mode slack
-  on ``scan_en``, which stands in ``signoff/pending``. Flat timing passes in mission mode, and so do the
-  clock-balance, Vt, channel and every-gate-open measures (combined at 1.25x: VDD 1.55%, VSS 1.59% of 3%).
-  The scan shift simulation passes on its 20 chains (22,819 scan flops, 1,642 s).
+* Release 1.0, commit ``920e5a3`` (tag ``v1.0``): one ``make signoff`` in a fresh clone into an empty build
+  folder, 4 h 29 min, every step exit 0 (``release-1.0.rst``). The tile (run tile-11) gives SIGNOFF OPEN
+  with 27 checks passing and only the control mutants open; the top (run top-20 trim) gives SIGNOFF OPEN
+  with 29 checks passing and only ``levels`` open. Flat timing, the measures (``scan_en`` at the shift
+  period and the every-gate-open bound among them), the scan shift and reset simulations, the bounded
+  mutant check, the IR maps and the hand-off views all pass or were written.
+* The top's ``scan_en`` has a built tree (``flow/fec_decoder/scan_enable_tree.tcl``) and meets the 5 ns
+  shift cycle: setup +1,377.6 ps and hold +139.5 ps at SS, hold +47.9 ps at FF
+  (``fec_decoder_scan_enable.rst``).
 * The project's own checks, each seen to fail on a bad input (``make check-scripts``), and CI.
 * The integration notes (``doc/integration.rst``) and the IR maps of both rails (``make ir-maps``).
 
@@ -34,12 +34,11 @@ Open
   taken as enables, was stopped by the command's fixed CPU limit of 13 s at frame 2 on all eight survivors
   in the run of 2026-12-23. ``make mutant-miter`` stands in, bounded to frame 10 (``doc/verification.rst``).
 * ``fec_decoder:levels``: the top's level check carries the tile's open verdict.
-* The top's ``scan_en`` at the shift period. On run top-17, the top's rebuild on tile-10, the enable reaches
-  the pass-through ingress register through 40 repair buffers in series, 3.6 ns after the pin, and misses
-  shift setup by 1.29 ns at SS and shift hold by up to 43 ps (``runs/fec_decoder_scan_enable.rst``). A built
-  tree in the top's flow and a rebuild from placement are the next work.
-* Release 1.0 has not been made. It needs one ``make signoff`` from a clean checkout into an empty build
-  folder on the commit to be released. On this machine the tile alone took 2 h 43 min from an empty folder.
+* Margins that pass but are slim: flat ``scan_en`` setup into the tiles +89.6 ps at SS (the tile's own chain
+  of 1.4 ns and the top's tree share the budget; a built tree in the tile has not been made), FF hold +5.3 ps
+  at the top and +1.3 ps in flat timing.
+* The top's every-gate-open VDD figure is not a bound: the project's analysis reads the workload's VDD drop
+  lower than the sign-off command (1.069% against 1.12%).
 
 RTL freeze
 ----------
@@ -56,13 +55,14 @@ change no output by the arguments in ``doc/verification.rst``, so no RTL change 
      - Sign-off goal ``die_area_um2``
    * - ``fec_tile``
      - 75.33 x 133.92
-     - at most 10,090, measured 10,088 (tile-10)
+     - at most 10,090, measured 10,088 (tile-11)
    * - ``fec_decoder``
      - 689.63 x 162.00
-     - at most 111,725
+     - at most 111,725, measured 111,721 (top-20 trim)
 
 CI
 --
 
-CI (``.ci/run``, which calls ``make ci``) passed on ``10b2b14`` in a fresh clone with an empty HOME in 568 s,
-with its function and layout checks as two branches side by side. Later commits change only documents.
+CI (``.ci/run``, which calls ``make ci``) passed on ``9fc1291`` in a fresh clone with an empty HOME in 937 s,
+beside other runs. Its later commits up to the release change the top's flow constraints, ``runs/signoff.csv``
+and documents.

@@ -9,49 +9,44 @@ of 12 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
 design is built in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed top (run top-17 trim): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
+![Routed top (run top-20 trim, release 1.0): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
 
 The routed tile is pictured in `runs/fec_tile_routed.png`, and the IR maps of
 both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
 
 ## Targets and results
 
-Tile figures come from run tile-10 (a clean rebuild in a fresh checkout, its
-sign-off on the constraints of commit `ad235f8`). Top figures come from run
-top-19 trim, the top rebuilt from its clock tree on tile-10 with the built
-`scan_en` tree and the flow of commit `e0d0554`; its sign-off ran the checks
-size, placement, routing, power, slack, exceptions, clocks, electrical and IR
-(`--record`, commit `920e5a3`). DRC and LVS of the built tree come from run
-top-18 trim, whose whole sign-off failed on one shift hold figure alone.
-The release build of version 1.0 is running; its figures replace these.
+Every figure comes from the release build of version 1.0 (commit `920e5a3`;
+runs tile-11 and top-20 trim, one `make signoff` from a clean checkout into an
+empty build folder, `runs/release-1.0.rst`), unless a row names another source.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| tile setup at SS, func / shift | 0 | +13.0 ps (TNS 0) / +1,183.6 ps | tile-10 sign-off, `ad235f8` |
-| tile hold, SS / FF, both modes | 0 | +19.9 / +8.1 ps | tile-10 sign-off, `ad235f8` |
-| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | tile-10, `make measures`, `f30bb89` |
-| tile IR drop per rail, sign-off workload | 0.4% | VDD 0.272%, VSS 0.259% | tile-10 sign-off, `ad235f8` |
-| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | tile-10, `make measures`, `8d118b7` |
-| tile power | none | 16.69 mW at TT on the tile workload | tile-10 sign-off, `ad235f8` |
-| tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-10 sign-off, `ad235f8` |
-| tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-10 sign-off, `ad235f8` |
-| tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-10 sign-off, `ad235f8` |
-| top setup at SS, func / shift | 0 | +9.5 ps (TNS 0) / +1,378.0 ps (`scan_en` to `tx_data[409]` SE) | top-19 trim sign-off, `920e5a3` |
-| top hold, SS / FF, both modes | 0 | +29.4 / +5.3 ps | top-19 trim sign-off, `920e5a3` |
-| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,377.6 / +2,003.7 ps, hold +139.5 / +47.9 ps, 3,715 endpoints | top-19 trim, `scripts/scan_enable.tcl`, `920e5a3` |
-| top clock checks | port skew 47.05 ps | clk 35.4 ps, tx_clk 31.3 ps at SS | top-19 trim sign-off, `920e5a3` |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-19 trim sign-off, `920e5a3` |
-| top IR drop per rail, every clock gate open | 2.0% | VDD 1.15%, VSS 1.38% (160.8 mW); see the note below | top-17 trim, `make measures`, `bf96c17` |
-| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.55%, VSS 1.59% | top-17 trim and tile-10, `make measures`, `bf96c17` |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized; 111,721 um2 (689.63 x 162.00 um) | top-19 trim sign-off, `920e5a3` |
-| top routing, DRC, LVS, electrical | clean | 0 router violations and 0 slew or capacitance pins over (top-19 trim); 0 judged DRC markers and LVS passes (top-18 trim) | sign-off, `920e5a3` and `8568edd` |
-| flat timing across the levels | 0 | func: setup +9.6 ps at SS, hold +12.8 ps at SS, +1.3 ps at FF; shift: setup +734.5 ps at SS, `scan_en` setup +89.6 ps at SS, hold +35.8 ps at FF | `make flat-timing`, top-19 trim, `920e5a3` |
-| SLVT share | at most 28% a level | tile 25.7%, top 16.2% | `scripts/measures.tcl`, tile-10 and top-19 trim |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk -1.4 to +28.2 ps, tx_clk -23.8 to -3.5 ps | `scripts/measures.tcl`, top-19 trim, `920e5a3` |
-| scan chains | every chain shifts | tile 5 chains (tile-10), top 20 chains, 22,819 scan flops (top-17 trim) | `make scan-sim`, `bf96c17` |
-| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload` |
-| mutants | 85% and 70% | top 30/30 and 20/20; tile 29/30 and 13/20 (open, `tool:`) | sign-off |
-| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% | sign-off |
+| tile setup at SS, func / shift | 0 | +13.0 ps (TNS 0) / +1,183.6 ps | tile-11 sign-off, `920e5a3` |
+| tile hold, SS / FF, both modes | 0 | +19.9 / +8.1 ps | tile-11 sign-off, `920e5a3` |
+| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | tile-11, `make measures`, `920e5a3` |
+| tile IR drop per rail, sign-off workload | 0.4% | VDD 0.272%, VSS 0.259% | tile-11 sign-off, `920e5a3` |
+| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | tile-11, `make measures`, `920e5a3` |
+| tile power | none | 16.69 mW at TT on the tile workload | tile-11 sign-off, `920e5a3` |
+| tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-11 sign-off, `920e5a3` |
+| tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-11 sign-off, `920e5a3` |
+| tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-11 sign-off, `920e5a3` |
+| top setup at SS, func / shift | 0 | +9.5 ps (TNS 0) / +1,378.0 ps (`scan_en` to `tx_data[409]` SE) | top-20 trim sign-off, `920e5a3` |
+| top hold, SS / FF, both modes | 0 | +29.4 / +5.3 ps | top-20 trim sign-off, `920e5a3` |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,377.6 / +2,003.7 ps, hold +139.5 / +47.9 ps, 3,715 endpoints | top-20 trim, `make measures`, `920e5a3` |
+| top clock checks | port skew 47.05 ps | clk 35.4 ps, tx_clk 31.3 ps at SS | top-20 trim sign-off, `920e5a3` |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-20 trim sign-off, `920e5a3` |
+| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.0 mW); see the note below | top-20 trim, `make measures`, `920e5a3` |
+| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-20 trim and tile-11, `make measures`, `920e5a3` |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,335 placed; 111,721 um2 (689.63 x 162.00 um) | top-20 trim sign-off, `920e5a3` |
+| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-20 trim sign-off, `920e5a3` |
+| flat timing across the levels | 0 | func: setup +9.6 ps at SS, hold +12.8 ps at SS, +1.3 ps at FF; shift: setup +734.5 ps at SS, `scan_en` setup +89.6 ps at SS, hold +35.8 ps at FF | `make flat-timing`, top-20 trim, `920e5a3` |
+| SLVT share | at most 28% a level | tile 25.7%, top 16.2% | `make measures`, tile-11 and top-20 trim |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk -1.4 to +28.2 ps, tx_clk -23.8 to -3.5 ps | `make measures`, top-20 trim, `920e5a3` |
+| scan chains | every chain shifts | tile 5 chains, top 20 chains | `make scan-sim`, tile-11 and top-20 trim, `920e5a3` |
+| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, sign-off, `920e5a3` |
+| mutants | 85% and 70% | top 30/30 and 20/20; tile 29/30 and 13/20 (open, `tool:`) | sign-off, `920e5a3` |
+| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% | sign-off, `920e5a3` |
 
 The sign-off figure of IR drop is the command's, on the activity of the
 workload bench at the worst specified error rate, where about a tenth of the
@@ -59,10 +54,10 @@ banks still hold. The every-gate-open figure is the project's bound
 (`scripts/gate_open_ir.tcl`): the same activity with every gated clock network
 toggling as its ungated clock does. At the tile the project's analysis
 reproduces the command's figures on the workload. At the top it does not: on
-the workload it reads VDD 1.13% and VSS 1.35% against the command's 1.18% and
-1.01%, so the top's every-gate-open VDD figure lies under the command's
+the workload it reads VDD 1.069% and VSS 1.195% against the command's 1.12%
+and 0.95%, so the top's every-gate-open VDD figure lies under the command's
 workload figure and is not a bound. Scaled by its own ratio of open to
-workload drop, the command's top figures would be VDD 1.20% and VSS 1.03%.
+workload drop, the command's top figures would be VDD 1.14% and VSS 0.98%.
 
 ## Status
 
@@ -78,14 +73,11 @@ notes (`doc/integration.rst`) and CI. Open:
   within its own limits (a `tool:` row). `make mutant-miter` finds no output
   difference to frame 10 after reset, which is bounded and not a proof.
 - `fec_decoder:levels`: carries the tile's open verdict.
-- The release build of version 1.0 (one `make signoff` from a clean
-  checkout into an empty build folder) is running. The top's `scan_en` now
-  has a built tree (`flow/fec_decoder/scan_enable_tree.tcl`); on run top-19
-  trim it meets the 5 ns shift cycle with +1,377.6 ps of setup at SS and
-  +47.9 ps of hold at FF (`runs/fec_decoder_scan_enable.rst`). The every-gate-
-  open figures and the scan shift simulation of the top above are still
-  those of run top-17 trim.
-- Release 1.0.
+
+Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +89.6 ps
+of the shift budget at SS, since the tile's own enable chain (1.4 ns) and the
+top's tree share it; FF hold is +5.3 ps at the top and +1.3 ps in flat
+timing. The top's every-gate-open VDD figure is not a bound (above).
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
 and the records.
@@ -117,8 +109,8 @@ The test command is `make ci` (run by `.ci/run`).
 ## Hand-off views
 
 `make views` writes these views for each level into `build/handoff/LEVEL/`.
-They were last written from tile-10 and top-17 trim, at commit `10b2b14`,
-and they are not a release build. The views are build products and are not
+They were written by the release build of version 1.0 (runs tile-11 and
+top-20 trim, commit `920e5a3`). The views are build products and are not
 committed.
 
 | View | File | Made from |
@@ -126,7 +118,7 @@ committed.
 | layout | `LEVEL.gds` | the level's `6_final.gds` (the top's holds the tile's) |
 | abstract | `LEVEL.lef` | `write_abstract_lef`, obstructions widened to the outline |
 | timing at SS, TT, FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `write_timing_model` on extracted wires, propagated clocks |
-| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (top: clk 590.6 / 455.9 / 378.9 ps, tx_clk 477.2 / 389.1 / 337.5 ps) |
+| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (SS / TT / FF; tile: clk 211.6 / 164.5 / 137.5 ps, tx_clk 105.2 / 84.4 / 72.6 ps; top: clk 593.7 / 459.0 / 382.1 ps, tx_clk 460.1 / 372.3 / 321.1 ps) |
 | netlist | `LEVEL.v` | the level's `6_final.v` |
 | parasitics | `LEVEL.spef` | the level's `6_final.spef` |
 | constraints, mission mode | `LEVEL_CORNER.sdc` | `write_sdc` of `constraints/LEVEL_func.sdc` |
@@ -134,5 +126,13 @@ committed.
 
 ## Release
 
-No release has been made yet. Release 1.0 will be the commit on which one
-`make signoff` from a clean checkout into an empty build folder has run.
+**Version 1.0 is commit `920e5a3`, tag `v1.0`.** Its build is one
+`make signoff` in a fresh clone into an empty build folder: 4 h 29 min of
+wall time, every step exit 0 (`runs/release-1.0.rst`). The clone began at
+`9fc1291` and was fast-forwarded to `e0d0554` and then `920e5a3` before the
+top's flow and the top's checks began; the steps change only the top's flow
+constraints, `runs/signoff.csv` and records, and no file that the tile's flow
+reads. Verdicts: `fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`),
+`fec_decoder` SIGNOFF OPEN (open: `levels`). Version 1.0 is therefore not
+signed off. The figures in this README are that build's; the documents after
+`920e5a3` change no design, flow or check file.
