@@ -63,6 +63,5 @@ change no output by the arguments in ``doc/verification.rst``, so no RTL change 
 CI
 --
 
-CI (``.ci/run``, which calls ``make ci``) passed on ``9fc1291`` in a fresh clone with an empty HOME in 937 s,
-beside other runs. Its later commits up to the release change the top's flow constraints, ``runs/signoff.csv``
-and documents.
+CI (``.ci/run``, which calls ``make ci``) passed on ``2fdce99`` (the release's documents on top of ``920e5a3``)
+in a fresh clone with an empty HOME in 596 s, and before that on ``9fc1291`` in 937 s beside other runs.
