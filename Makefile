@@ -86,6 +86,7 @@ tile-floorplan-check:
 	ODB=$(TILE_GLOBAL_PLACED) CONFIG=flow/fec_tile/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
 
 -include flow/fec_decoder/rules.mk
+-include eco/rules.mk
 
 # continuous integration
 CI_WORK = $(CURDIR)/$(BUILD)/ci
@@ -93,7 +94,8 @@ CI_TILE_PLACED = $(CI_WORK)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.od
 CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v
 
 # Two independent branches side by side, each log printed whole when its branch ends: the function checks
-# (6 threads) and the layout checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants,
+# (6 threads), release 1.1's among them from the patched copy, and the layout checks (the flow's 8 threads,
+# then 6). check-scripts reads the tile's CI mutants,
 # so it follows the function checks. Inside each branch every make runs serially (-j1), as in a plain make.
 .PHONY: ci ci-function ci-layout
 
@@ -104,6 +106,9 @@ ci:
 ci-function:
 	signoff run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_tile -j 6
 	signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_top -j 6
+	$(MAKE) -j1 eco-source
+	cd $(ECO_SRC) && signoff run signoff/fec_decoder_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/ci_eco -j 6
 	$(MAKE) -j1 xsim
 	$(MAKE) -j1 check-scripts
 
@@ -119,7 +124,18 @@ ci-layout:
 # tile's flow, scripts/signoff.sh runs the top's flow beside the tile's checks, and then the top's checks in
 # three branches side by side; it records each step's wall time and exit status in $(BUILD)/signoff_steps.
 signoff: tile-eco
-	bash scripts/signoff.sh $(BUILD) $(TILE_ECO_RESULTS)/6_final.odb
+	bash scripts/signoff.sh $(BUILD) $(TILE_ECO_RESULTS)/6_final.odb $(RELEASE)
+
+# The release that 'make signoff' builds and that the checks after it read: 1.1 is release 1.0's top with the
+# read-back change of eco/, signed off from the patched copy; RELEASE=1.0 builds and signs off 1.0 alone.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+TOP_RELEASE_RESULTS = $(TOP_TRIM_RESULTS)
+TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder
+else
+TOP_RELEASE_RESULTS = $(TOP_READBACK_RESULTS)
+TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder_eco
+endif
 
 # hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the constraints of
 # each mode as written by the timer; the top's Liberty is timed on the tile's own views
@@ -128,7 +144,7 @@ VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -thread
 
 views:
 	for level in fec_tile fec_decoder; do \
-	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_TRIM_RESULTS)); \
+	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_RELEASE_RESULTS)); \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out; \
 	  for corner in typical slow fast; do \
@@ -173,7 +189,7 @@ IR_MAP_TOP_RUN ?= top
 ir-maps:
 	python3 scripts/ir_maps.py fec_tile --ir $(BUILD)/signoff/fec_tile/ir --bound $(MEASURE_LOGS)/gate_open/fec_tile/result.txt \
 	  --lef $(TOP_VIEWS)/fec_tile.lef --run "$(IR_MAP_TILE_RUN)" --out runs/fec_tile_ir
-	python3 scripts/ir_maps.py fec_decoder --ir $(BUILD)/signoff/fec_decoder/ir \
+	python3 scripts/ir_maps.py fec_decoder --ir $(TOP_RELEASE_SIGNOFF)/ir \
 	  --bound $(MEASURE_LOGS)/gate_open/fec_decoder/result.txt --bumps signoff/fec_decoder.power.toml \
 	  --run "$(IR_MAP_TOP_RUN)" --out runs/fec_decoder_ir
 	for png in runs/fec_tile_ir_VDD.png runs/fec_tile_ir_VSS.png runs/fec_decoder_ir_VDD.png runs/fec_decoder_ir_VSS.png; do \
@@ -188,7 +204,7 @@ xsim:
 
 SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
 
-SCAN_SIM_TOP_ODB ?= $(TOP_TRIM_RESULTS)/6_final.odb
+SCAN_SIM_TOP_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
 SCAN_SIM_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
 
 scan-sim:
@@ -199,8 +215,8 @@ scan-sim:
 # flat timing across both levels, every mode at SS and FF
 .PHONY: flat-timing measures
 
-FLAT_TOP_NETLIST ?= $(TOP_TRIM_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_TRIM_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RELEASE_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
 FLAT_TIMING_LOGS = $(BUILD)/flat_timing
@@ -227,15 +243,15 @@ flat-timing:
 # top, where a buffer beside the pin drives it; flat timing reports the same agreement from both netlists
 MEASURE_TILE_ODB ?= $(TILE_ECO_RESULTS)/6_final.odb
 MEASURE_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
-MEASURE_TOP_ODB ?= $(TOP_TRIM_RESULTS)/6_final.odb
-MEASURE_TOP_SPEF ?= $(TOP_TRIM_RESULTS)/6_final.spef
+MEASURE_TOP_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
+MEASURE_TOP_SPEF ?= $(TOP_RELEASE_RESULTS)/6_final.spef
 MEASURE_LOGS = $(BUILD)/measures
 
 # Power and static IR drop of each level with every clock gate open, a bound above the peak workload that
 # sign-off measures: the workload's activity from each level's sign-off run, with each gated clock network
 # toggling as its ungated clock does (scripts/gate_open_ir.tcl)
 MEASURE_TILE_ACTIVITY ?= $(BUILD)/signoff/fec_tile/activity/activity.tcl
-MEASURE_TOP_ACTIVITY ?= $(BUILD)/signoff/fec_decoder/activity/activity.tcl
+MEASURE_TOP_ACTIVITY ?= $(TOP_RELEASE_SIGNOFF)/activity/activity.tcl
 
 measures:
 	mkdir -p $(MEASURE_LOGS)

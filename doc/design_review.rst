@@ -158,3 +158,89 @@ and ``tb/fec_tile_tb.sv``).
        in misplaced headers are obeyed, the minimum length is 16, and the
        aligner unlocks at reset so the next header restores the length.
      - ``packets``, ``reset``
+
+Release 1.1
+-----------
+
+The read-back change of release 1.1 was reviewed in the same way, from the
+requirements, :doc:`interface` and the release 1.1 section of :doc:`plan`,
+before the change was made. The reviewer found no fault of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took the new logic's reset from "the nearest leaf of the
+       reset tree". A ``tx_rst_n`` buffer under tiles 2 and 3 can be nearer;
+       a ``tx_rst_n`` pulse would then zero bits 63 .. 48 of lanes 2 and 3 in a
+       response and add a ``tx_clk`` to ``clk`` path.
+     - medium
+     - The new logic takes ``rst_n`` from that port's own buffer tree, found by
+       connection to the port, at the tree net nearest its pin.
+       ``tx_rst_n`` reaches none of it.
+     - ``equiv`` of ``signoff/fec_decoder_eco.toml`` (final netlist against the
+       patched RTL's synthesis); ``crossings``
+   * - E2
+     - The plan named the in-tree model as the reference, which gives zero in
+       lanes 2 and 3 where 1.1 gives 0x0400 and 0xAAAA after reset, and it
+       gave the change no sign-off configuration, frozen table or tests.
+     - medium
+     - The patched model of ``make eco-source`` is the reference for 1.1.
+       ``signoff/fec_decoder_eco.toml`` adds ``[frozen]`` and the change's
+       goals.
+     - ``readback``; the ``frozen`` and ``goals`` checks
+   * - E3
+     - A read in ``H`` followed by an early header at ``n + 1`` that writes
+       the frame length returns the later length, while the counters of the
+       same response stop at ``H``.
+     - low
+     - Kept, since an early header is already an alignment fault and an exact
+       snapshot would take about ``(W + 3) x 32`` flops. :doc:`interface`
+       states the window and tells the host to send no write in the
+       ``W + 2`` cycles after a read.
+     - ``readback`` (writes at ``W + 2`` and ``W + 3`` cycles after a read)
+   * - E4
+     - "Takes effect" had two meanings one edge apart (top register at
+       ``m + 3``, tile register at ``m + 4``), which moves the boundary by
+       one cycle for a reader of the Registers table.
+     - low
+     - Read-back names the top's register and its edge.
+     - ``readback``
+   * - E5
+     - The reset row read as unconditional, while an early header at
+       ``r + 1`` writing threshold 0 to address 15 makes lane 3 read 0x0000.
+     - low
+     - The row carries the condition.
+     - ``readback``
+   * - E6
+     - The plan listed only register-to-register paths, and left out the
+       ``dec_data`` pins of tiles 2 and 3 and the ``rst_n`` port.
+     - low
+     - The plan lists all three kinds of path.
+     - ``slack`` and ``ports`` of ``signoff/fec_decoder_eco.toml``; flat timing
+   * - E7
+     - The longest new wire is about 340 um, not 300 um, which leaves an
+       estimated 500 to 600 ps of setup slack at SS.
+     - low
+     - Corrected and marked as an estimate.
+     - ``slack`` of ``signoff/fec_decoder_eco.toml``
+   * - E8
+     - In capture, a 1.0 pattern that loads the thresholds and selects a
+       response now captures 0xAAAA into lane 3, so 1.0's patterns fail.
+     - low
+     - :doc:`plan` and :doc:`integration` say that capture patterns and fault
+       coverage must be generated again for 1.1.
+     - none (no ATPG in the project)
+   * - E9
+     - The plan's top flop count (3,202 at synthesis) does not match the chain
+       lengths (3,184 to 3,232 decoder-domain flops of the top, plus the 513
+       transmit flops).
+     - low
+     - To be reconciled from the routed top's flop count.
+     - open

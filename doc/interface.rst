@@ -372,9 +372,78 @@ The response is placed in ``H``'s own egress slot (``egr_frame`` high):
    * - 47 .. 24
      - unsatisfied checks of tile ``k``
    * - 63 .. 48
-     - lane 0: alignment errors; lane 1: rejected packets; other lanes zero
+     - lane 0: alignment errors; lane 1: rejected packets; lane 2: frame
+       length ``L`` (release 1.1); lane 3: the eight thresholds, tile ``k``'s
+       in bits ``48 + 2k + 1 .. 48 + 2k`` (release 1.1); other lanes zero
 
-A header slot whose packet is not an accepted read carries zeros.
+A header slot whose packet is not an accepted read carries zeros. In release
+1.0, bits 63 .. 48 of lanes 2 to 7 are zero in every response. Release 1.1
+returns the configuration in lanes 2 and 3, so that the host can read back
+its writes, and leaves every other bit, the latency and the throughput as in
+1.0.
+
+Read-back
+~~~~~~~~~
+
+The frame length and the thresholds in a response are the values that the
+top's registers hold when the response is formed, in the cycle before its
+egress edge. For a write in a header sampled at the ingress port at edge
+``m``, the top's threshold or frame length register loads at edge ``m + 3``
+(the tile's own threshold register follows one edge later, as the Registers
+table gives it). The response of a header sampled at edge ``n`` reads the
+top's registers as they stand after edge ``n + W + 5``. A read in header ``H``
+therefore returns every accepted write in a header sampled before ``H``, and
+also a write in a header sampled up to ``W + 2`` cycles after ``H``, which is
+possible only for an early header. With the window of this design (``W = 5``) that
+is up to 7 cycles after ``H``. The counters in the same response stop at
+``H``, so a host that wants the configuration as of ``H`` sends no write in
+the ``W + 2`` cycles after a read.
+
+In release 1.1 the frame length in lane 2 of an accepted read is 16 or more,
+and in release 1.0 it is zero, so a host can tell the two releases apart by
+one read.
+
+.. list-table:: What a read in header ``H`` returns
+   :header-rows: 1
+
+   * - Case
+     - Frame length (lane 2)
+     - Thresholds (lane 3)
+   * - write in an earlier header, read in ``H``
+     - the written length
+     - the written threshold in the addressed tile's field
+   * - write in the header just before ``H``, in place or early
+     - the written length
+     - the written threshold
+   * - threshold write to address 15
+     - unchanged
+     - the written threshold in all eight fields (1 gives 0x5555)
+   * - read and clear (opcode 4)
+     - unchanged, returned
+     - unchanged, returned
+   * - rejected write (CRC, opcode, address 8 to 14, length below 16)
+     - the value before the write
+     - the values before the write
+   * - write in a header sampled 1 to ``W + 2`` cycles after ``H`` (early)
+     - the later write's length
+     - the later write's threshold
+   * - write in a header sampled ``W + 3`` or more cycles after ``H``
+     - not in ``H``'s response
+     - not in ``H``'s response
+   * - read in the first header after ``rst_n``, with no write in the
+       ``W + 2`` cycles after it
+     - 1024 (0x0400)
+     - 2 in every field (0xAAAA)
+   * - ``rst_n`` low between ``H`` and its egress slot
+     - no response (the slot is dropped with every word in flight)
+     - no response
+   * - ``tx_rst_n`` low at any time
+     - no effect
+     - no effect
+
+A write and a read can't share a header, since each header carries one
+packet. A write made before ``rst_n`` is lost: the first read after the reset
+returns the reset values unless a write has been accepted since.
 
 Frame alignment cases
 ~~~~~~~~~~~~~~~~~~~~~

@@ -494,3 +494,56 @@ an aspect ratio of 1.8. For run tile-5 that gives a tile core of 73.17 x
 with channels of 10.206 um, 5.184 um to the east edge and 10.368 um to the
 west edge, on the 0.432 um grid that puts every tile pin on a top routing
 track, it is 689.63 x 162.00 um (run top-6).
+
+Release 1.1: configuration read-back
+------------------------------------
+
+Release 1.1 returns the frame length and the eight thresholds in every read
+response (bits 63 .. 48 of lanes 2 and 3, as :doc:`interface` gives them).
+It is made as an engineering change on release 1.0's routed top, and the tile
+is not touched. The frozen design's RTL, model and testbench stay in the
+tree. The change is kept as patches under ``eco/``, which ``make eco-source``
+applies to a copy of the repository, and the patched model in that copy is
+the reference for release 1.1. The copy is signed off under
+``signoff/fec_decoder_eco.toml``, which adds to the top's configuration a
+``[frozen]`` table (the released database as start, ports, pins, pin order,
+outline and placement kept, the grid's M8 and M9 layers and their vias
+unchanged, the new cells excepted) and the change's own goals on added cells.
+
+The RTL change feeds the frame length register and the eight lanes'
+threshold registers into the response field of lanes 2 and 3. No register is
+added. The 32 egress registers of those bits keep their names, their scan
+chain places and their clock leaves, and only the logic in front of their D
+pins changes. The response is formed in the cycle before the egress edge from
+registers that already exist, so latency and throughput stay as in 1.0.
+
+The new logic is placed in the south strip next to the egress registers of
+lanes 2 and 3. The strip's rows hold 15 to 25% of placed cell area under each
+tile in release 1.0, so no cell that was already placed has to move. The
+longest new path runs from lane 7's threshold register (under tile 7) to the
+egress registers of lane 3, about 340 um along the strip. At SS that wire
+needs a few repeaters, and the path is estimated to keep about half of the
+941 ps cycle, because it has one or two gates of logic besides the wire. The
+frame length register sits in the packet engine under tile 3. The new paths
+are of three kinds: from ``clk`` registers of the top, whose clock leaves were
+balanced in 1.0; from the ``dec_data`` pins of tiles 2 and 3, as in 1.0; and
+from the ``rst_n`` port. Hold on the first kind is set by the wire and the
+repeaters. The ``rst_n`` input of the new logic is taken from the ``rst_n``
+port's own buffer tree, by connection to that port, at the tree net whose
+driver is nearest, so that the new paths see the port budget and hold of the
+old ones. ``tx_rst_n`` reaches none of the new logic.
+
+The 32 egress registers keep their chain places, so shift is unchanged and
+full scan stays full. Their capture values change, since a response now
+carries the configuration, so capture patterns and fault coverage written for
+1.0 must be generated again for 1.1.
+
+The change script copies the fan-in cones of the 32 changed registers from
+the synthesis of the patched RTL into the routed database, by the names of
+the registers, ports and tile pins at their edges. It sweeps the gates that
+drove those D pins alone. A boundary net that keeps loads of its own, and
+whose driver is more than 20 um from its new pins, gets a buffer beside the
+driver, so that the old loads see one small pin more. The new cells are
+legalized with every other cell locked, repaired with every other cell and net
+held, and only the nets that gained or lost a pin are routed again, on M2 to
+M7. The power grid, bump feed points, pins and outline stay as released.

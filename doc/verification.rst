@@ -240,3 +240,56 @@ Known gaps
   run reaches.
 * The aligner's count above 1,024 words is reached only by the ``lengths``
   run's long frames, and its wrap beyond 65,535 is not tested.
+
+Release 1.1
+-----------
+
+Release 1.1 returns the frame length and the thresholds in every read
+response, as the read-back section of the interface specification states.
+Its model and bench changes are ``eco/02_model_readback.patch`` and
+``eco/03_bench_readback.patch``. ``make eco-source`` applies them after the
+RTL patch and regenerates the top's runs in the patched copy. The eleven
+runs of release 1.0 keep their stimulus, and only their expected responses
+change, in bits 63 .. 48 of lanes 2 and 3. The model's test
+``test_configuration_read_back`` checks the read-back table on a short
+stream.
+
+The top bench gains the run ``readback``, which brings it to its limit of
+twelve runs. It has 1,660 cycles, errors at 1e-3 and frames of 20 data
+words, and its 39 responses read the configuration in these cases:
+
+* the first header after reset, which reads 1024 and 0xAAAA
+* after a write to each tile in turn, after writes of 1, 0 and 3 to address
+  15, and after length writes of 0xAAAA, 0x5555 and 0xFFFF, so that every
+  bit of both fields is read high and low
+* after each kind of rejected write (a CRC error in a threshold and in a
+  length write, opcodes 5, 6, 9 and 10, addresses 8, 13 and 14, lengths 15
+  and 0), each carrying a value that differs from the register
+* a write and a read in adjacent headers, in place, with the read early, and
+  with the two headers back to back
+* early write headers sampled 1, ``W + 2`` and ``W + 3`` cycles after a read,
+  for a threshold and for the length, and with idle cycles in the gap, where
+  the write at ``W + 2`` is in the read's response and the one at ``W + 3``
+  only in the next
+* the first header after four more resets, which reads the reset values
+  each time. The resets are four cycles low at the end of a frame after
+  writes, one cycle low between a read and its slot (the slot is dropped),
+  two cycles low right after a write header, and one cycle low on a write
+  header.
+
+On the patched copy (signoff 1.6d, ``--only design,bench,coverage,mutants``)
+every run passes, in 8 s of simulation for all twelve, and ``workload``
+gives 544 Gb/s. Coverage is 99.1% of lines and 98.6% of branches, and the top
+catches 30 of 30 mutants and 20 of 20 in control logic. The read-back logic
+is wiring from the length and threshold registers to the response, and no
+mutant of that draw, nor of the draws with seeds 2 and 3, falls on it.
+
+Against the RTL of release 1.0, which leaves those fields zero, ``readback``
+fails at its first response (``mismatch cycle 20 egr_data lane 2: got
+0000000000000000, expected 0400000000000000``) and every other run fails at
+its first read. Two altered copies of the patched RTL, not kept in the
+repository, show what the new run adds. With the fields taken one cycle
+late, only ``readback`` fails, on its three writes at ``W + 2``. With the
+thresholds in reverse tile order, ``readback`` fails on 27 responses and
+four 1.0 runs also fail. The runs were not repeated on the change's
+netlists.

@@ -208,7 +208,12 @@ expect_failure scripts/ir_maps.py "a sign-off folder without pin voltages" \
 expect_failure scripts/signoff.sh "a make whose xsim step fails" \
   "^FAIL signoff step xsim start .* exit 1$" "^PASS signoff step views start .* exit 0$" \
   "^PASS signoff step top_signoff start .* exit 0$" -- \
-  env MAKE=$cases/signoff_make.sh SIGNOFF=true bash scripts/signoff.sh $scratch/signoff_build $scratch/missing.odb
+  env MAKE=$cases/signoff_make.sh SIGNOFF=true bash scripts/signoff.sh $scratch/signoff_build $scratch/missing.odb 1.0
+
+# make signoff's first check: a tool that is not on the path stops it before any step
+expect_failure scripts/signoff.sh "a path without the flow's tools" \
+  "^FAIL signoff: openroad is not installed$" -- \
+  env PATH=/usr/bin:/bin bash scripts/signoff.sh $scratch/signoff_tools $scratch/missing.odb
 
 echo "check_scripts: $passed passed, $failed failed in $(($(date +%s) - started)) s"
 [ $failed -eq 0 ]

@@ -1,19 +1,37 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff.sh BUILD TILE_ECO_ODB
-# The steps of 'make signoff' after the tile's flow, in two phases of branches that run side by side:
-#   phase 1: the top's flow | the tile's sign-off, then the bounded mutant stand-in and the reset simulation
-#   phase 2: the top's sign-off, then the measures and the IR maps | the scan shift simulation |
-#            flat timing, then the hand-off views
-# Every step runs, whatever the one before it gave. Each step's start, end, wall time and exit status go to
-# BUILD/signoff_steps/steps.txt and its output to BUILD/signoff_steps/NAME.log; the script fails at the end
-# if any step failed. Thread counts are pinned: the top's flow 8 (its config), the sign-off runs 6 and 8.
 set -u
-build=${1:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB}
-tile_odb=${2:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB}
+build=${1:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB [RELEASE]}
+tile_odb=${2:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB [RELEASE]}
+release=${3:-1.1}
 make_cmd=${MAKE:-make}
-# The script's own negative case in scripts/check_scripts.sh sets MAKE to a stand-in that fails one step and
+# The script's own negative cases in scripts/check_scripts.sh set MAKE to a stand-in that fails one step and
 # SIGNOFF to true; a sign-off build sets neither.
 signoff_cmd=${SIGNOFF:-signoff}
+
+# every tool that a step calls, before hours of work depend on it
+missing=0
+for tool in make git patch python3 yosys yosys-abc openroad sta klayout iverilog vvp verilator timeout convert; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL signoff: $tool is not installed"
+    missing=1
+  fi
+done
+if ! command -v "${signoff_cmd%% *}" >/dev/null; then
+  echo "FAIL signoff: $signoff_cmd is not installed"
+  missing=1
+fi
+if ! python3 -c 'import matplotlib' 2>/dev/null; then
+  echo "FAIL signoff: the python3 module matplotlib is not installed (make ir-maps)"
+  missing=1
+fi
+if [ "$missing" -ne 0 ]; then
+  exit 1
+fi
+case $release in
+  1.0|1.1) ;;
+  *) echo "FAIL signoff: no release $release"; exit 1 ;;
+esac
+
 steps=$build/signoff_steps
 rm -rf "$steps"
 mkdir -p "$steps"
@@ -31,27 +49,49 @@ step() {
   printf '%s start %s end %s wall %d s exit %d\n' "$name" "$(date -u -d @"$start" +%FT%TZ)" \
     "$(date -u -d @"$end" +%FT%TZ)" $((end - start)) "$status" >> "$steps/steps.txt"
   [ "$status" -eq 0 ] || echo "signoff step failed: $name (exit $status, $steps/$name.log)"
-  return 0
+  return $status
 }
 
 mk() {
-  "$make_cmd" --no-print-directory "$@"
+  "$make_cmd" --no-print-directory RELEASE="$release" "$@"
+}
+
+# release 1.1 is signed off from the root of the patched copy, where build is a link to this build folder
+eco_src=$build/eco/src
+top_signoff() {
+  if [ "$release" = 1.0 ]; then
+    $signoff_cmd run signoff/fec_decoder.toml -j 8
+  else
+    (cd "$eco_src" && $signoff_cmd run signoff/fec_decoder_eco.toml -j 8)
+  fi
+}
+xsim() {
+  if [ "$release" = 1.0 ]; then
+    mk xsim
+  else
+    RTL_DIR=$(cd "$eco_src" && pwd)/rtl mk xsim
+  fi
 }
 
 began=$(date +%s)
 
-# phase 1
-step top_flow mk top-trim TILE_PLACED="$tile_odb" &
+# phase 1: the top's flow, then the change on its routed database, beside the tile's checks
+{
+  step top_flow mk top-trim TILE_PLACED="$tile_odb"
+  if [ "$release" = 1.1 ]; then
+    step eco_source mk eco-source && step eco_synth mk eco-synth && step top_eco mk top-readback TILE_PLACED="$tile_odb"
+  fi
+} &
 {
   step tile_signoff $signoff_cmd run signoff/fec_tile.toml -j 6
   step mutant_miter mk mutant-miter
-  step xsim mk xsim
 } &
 wait
+step xsim xsim
 
-# phase 2
+# phase 2: the top's checks
 {
-  step top_signoff $signoff_cmd run signoff/fec_decoder.toml -j 8
+  step top_signoff top_signoff
   step measures mk measures
   step ir_maps mk ir-maps
 } &
@@ -64,6 +104,9 @@ wait
 
 ended=$(date +%s)
 expected="top_flow tile_signoff mutant_miter xsim top_signoff measures ir_maps scan_sim flat_timing views"
+if [ "$release" = 1.1 ]; then
+  expected="$expected eco_source eco_synth top_eco"
+fi
 failed=0
 for name in $expected; do
   line=$(grep "^$name " "$steps/steps.txt")
@@ -77,5 +120,5 @@ for name in $expected; do
     echo "PASS signoff step $line"
   fi
 done
-echo "signoff steps: wall $((ended - began)) s after the tile's flow"
+echo "signoff steps: release $release, wall $((ended - began)) s after the tile's flow"
 exit $failed

@@ -75,8 +75,8 @@ top-image: top-place
 .PHONY: top-image-routed tile-image-routed
 
 top-image-routed:
-	@test -f $(TOP_TRIM_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_TRIM_RESULTS)/6_final.odb"; exit 1; }
-	IMAGE=runs/fec_decoder_routed.png $(IMAGE_RUN) -db $(TOP_TRIM_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
+	@test -f $(TOP_RELEASE_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RELEASE_RESULTS)/6_final.odb"; exit 1; }
+	IMAGE=runs/fec_decoder_routed.png $(IMAGE_RUN) -db $(TOP_RELEASE_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
 	convert runs/fec_decoder_routed.png -resize 1200x400 -colors 128 PNG8:runs/fec_decoder_routed.png
 
 tile-image-routed:

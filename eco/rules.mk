@@ -1,0 +1,56 @@
+# Release 1.1: configuration read-back, a functional change on the released top's routed database. The
+# frozen design's files stay as they are; the change's RTL, model and bench are the patches in eco/, applied
+# to a copy of the repository in $(ECO_SRC), from whose root the change is synthesised and signed off.
+ECO_SRC = $(CURDIR)/$(BUILD)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# the top's runs, whose expected egress words follow the patched model
+ECO_TOP_CASES = workload gating termination reset tx_reset idle align packets counters thresholds lengths readback
+
+.PHONY: eco-source
+
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git ls-files -z | grep -z -v '^tests/cases/' | xargs -0 cp --parents -t $(ECO_SRC)
+	cp -r --parents tests/cases -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py $(ECO_TOP_CASES) > $(CURDIR)/$(BUILD)/eco/gen_cases.log
+	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
+
+# the change's own synthesis, of the patched RTL against the released tile views
+ECO_WORK = $(CURDIR)/$(BUILD)/eco/fec_decoder
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO_SRC)/flow/fec_decoder/config.mk \
+  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=base VIEWS_DIR=$(TOP_VIEWS) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE_CELLS)'
+
+.PHONY: eco-synth
+
+eco-synth:
+	$(ECO_ORFS) synth
+
+# The change on the routed top, in a variant of its own whose 6_final files are release 1.1's sign-off
+# database: the changed registers' cones from the synthesis above (flow/fec_decoder/readback_cones.tcl), then
+# their copy into the released top, placement, repair and routing (flow/fec_decoder/readback_eco.tcl).
+TOP_READBACK_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/readback
+TOP_READBACK_ORFS = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=readback,$(TOP_ORFS))
+ECO_NETLIST = $(ECO_WORK)/results/asap7/fec_decoder/base/1_2_yosys.v
+ECO_CONES = $(TOP_READBACK_RESULTS)/cones.tcl
+# bits 63 .. 48 of lanes 2 and 3
+ECO_REGISTERS = g_lane\[[23]\]\.u_egress/egr_data\[(4[89]|5[0-9]|6[0-3])\][^/]*
+
+.PHONY: top-readback-cones top-readback
+
+top-readback-cones:
+	rm -f $(ECO_CONES)
+	$(TOP_READBACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/readback_cones.tcl RUN_LOG_NAME_STEM=5_7_cones \
+	  ECO_NETLIST=$(ECO_NETLIST) ECO_CONES=$(ECO_CONES) ECO_REGISTERS='$(ECO_REGISTERS)' ECO_REGISTER_COUNT=32
+	test -s $(ECO_CONES)
+
+top-readback: top-readback-cones
+	rm -f $(TOP_READBACK_RESULTS)/6_1_fill.odb $(TOP_READBACK_RESULTS)/6_final.odb
+	$(TOP_READBACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/readback_eco.tcl RUN_LOG_NAME_STEM=5_8_readback \
+	  ECO_SOURCE=$(TOP_TRIM_RESULTS) ECO_CONES=$(ECO_CONES) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  ECO_ISOLATE_UM=20 ECO_ISOLATE_CELL=BUFx2_ASAP7_75t_R
+	test -f $(TOP_READBACK_RESULTS)/6_1_fill.odb
+	cp $(TOP_TRIM_RESULTS)/6_final.sdc $(TOP_READBACK_RESULTS)/6_final.sdc
+	$(TOP_READBACK_ORFS) do-6_report do-gds
