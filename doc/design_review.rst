@@ -242,5 +242,6 @@ before the change was made. The reviewer found no fault of high severity.
        lengths (3,184 to 3,232 decoder-domain flops of the top, plus the 513
        transmit flops).
      - low
-     - To be reconciled from the routed top's flop count.
-     - open
+     - The plan gives the routed top's own flops: 3,202 on ``clk`` and 513
+       on ``tx_clk``, 3,715 in all, which the chain lengths match.
+     - flop count of run top-20 trim

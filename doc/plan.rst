@@ -485,7 +485,9 @@ changes that closed it (copies of the window flags and threshold in every
 group of 16 bits, corrected counts per group) raised the tile to 34,988
 cells and 4,145 um2 at synthesis (run tile-5), with 2,388 flops. The tile's
 planned size is corrected to 35,000 cells, and the top's to 12,600 cells
-(synthesized with the tiles as macros, 3,202 flops).
+(synthesized with the tiles as macros). The routed top of release 1.0 holds
+3,715 flops of its own, 3,202 on ``clk`` and 513 on ``tx_clk`` (run top-20
+trim).
 
 The core is sized from the synthesized area, with each flop counted as its
 scan twin, times 1.16 for repair and the clock tree, at 52% utilization and

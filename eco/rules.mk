@@ -50,7 +50,37 @@ top-readback: top-readback-cones
 	rm -f $(TOP_READBACK_RESULTS)/6_1_fill.odb $(TOP_READBACK_RESULTS)/6_final.odb
 	$(TOP_READBACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/readback_eco.tcl RUN_LOG_NAME_STEM=5_8_readback \
 	  ECO_SOURCE=$(TOP_TRIM_RESULTS) ECO_CONES=$(ECO_CONES) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	  ECO_ISOLATE_UM=20 ECO_ISOLATE_CELL=BUFx2_ASAP7_75t_R
+	  ECO_ISOLATE_UM=20 ECO_ISOLATE_CELL=BUFx2_ASAP7_75t_R ECO_SWEPT=$(TOP_READBACK_RESULTS)/swept.toml
 	test -f $(TOP_READBACK_RESULTS)/6_1_fill.odb
 	cp $(TOP_TRIM_RESULTS)/6_final.sdc $(TOP_READBACK_RESULTS)/6_final.sdc
 	$(TOP_READBACK_ORFS) do-6_report do-gds
+
+# the cells that the change sweeps, for the frozen placement's exceptions of signoff/fec_decoder_eco.toml
+.PHONY: top-readback-swept
+
+top-readback-swept:
+	cp $(TOP_READBACK_RESULTS)/swept.toml signoff/fec_decoder_eco.swept.toml
+
+# Hold across the tiles' edges after the change, in a variant of its own whose 6_final files are release
+# 1.1's sign-off database: flat timing of the changed top lists the hold paths under its margin, and
+# flow/fec_decoder/readback_hold.tcl puts delay buffers in front of them. The flat runs fail on those paths,
+# which is what the stage is for; each must still write its list.
+TOP_READBACK_HOLD_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/readback_hold
+TOP_READBACK_HOLD_ORFS = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=readback_hold,$(TOP_ORFS))
+READBACK_HOLD_LISTS = $(CURDIR)/$(BUILD)/flat_timing/readback_lists
+
+.PHONY: top-readback-hold
+
+top-readback-hold:
+	rm -rf $(READBACK_HOLD_LISTS) $(TOP_READBACK_HOLD_RESULTS)/6_1_fill.odb $(TOP_READBACK_HOLD_RESULTS)/6_final.odb
+	-$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_READBACK_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_READBACK_RESULTS)/6_final.spef \
+	  FLAT_TIMING_LOGS=$(BUILD)/flat_timing/readback FLAT_BOUNDARY_DIR=$(READBACK_HOLD_LISTS)
+	for list in func_SS func_FF shift_SS shift_FF; do \
+	  test -f $(READBACK_HOLD_LISTS)/$$list.txt || { echo "no flat timing list $(READBACK_HOLD_LISTS)/$$list.txt"; exit 1; }; \
+	done
+	$(TOP_READBACK_HOLD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/readback_hold.tcl RUN_LOG_NAME_STEM=5_9_readback_hold \
+	  ECO_SOURCE=$(TOP_READBACK_RESULTS) ECO_HOLD_MARGIN=6 ECO_SETUP_FLOOR=27 ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+	  ECO_FLAT_LISTS='$(READBACK_HOLD_LISTS)/*.txt'
+	test -f $(TOP_READBACK_HOLD_RESULTS)/6_1_fill.odb
+	cp $(TOP_READBACK_RESULTS)/6_final.sdc $(TOP_READBACK_HOLD_RESULTS)/6_final.sdc
+	$(TOP_READBACK_HOLD_ORFS) do-6_report do-gds

@@ -1,6 +1,6 @@
 # Release 1.1 of the top: the read-back change on release 1.0's routed top. It is signed off from the root
 # of the patched copy that 'make eco-source' writes, where build/ is a link to the build folder.
-include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.power.toml"]
+include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.power.toml", "signoff/fec_decoder_eco.swept.toml"]
 design = "designs/fec_decoder.json"
 
 [vars]
@@ -11,15 +11,14 @@ eco_work = "build/eco/fec_decoder"
 
 [files]
 synth = "$eco_work/results/asap7/fec_decoder/base/1_2_yosys.v"
-odb = "$work/results/asap7/fec_decoder/readback/6_final.odb"
-gds = "$work/results/asap7/fec_decoder/readback/6_final.gds"
+odb = "$work/results/asap7/fec_decoder/readback_hold/6_final.odb"
+gds = "$work/results/asap7/fec_decoder/readback_hold/6_final.gds"
 
 [frozen]
 start = "$work/results/asap7/fec_decoder/trim/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["readback_*"]
-reason = "readback_* are the cells that the change adds: the resynthesised fan-in cones of the 32 egress registers that now carry the configuration, and the buffers and resized drivers of their repair"
+reason = "the change removes exactly the cells that drove the 32 changed egress registers' D pins alone (signoff/fec_decoder_eco.swept.toml, written by the change script); it adds cells named readback_* and moves no start cell"
 
 [[mode]]
 name = "func"
