@@ -8,9 +8,14 @@ logic along the south edge, runs at 1.0625 GHz and is built in ASAP7. The
 ports and their behaviour are given in :doc:`interface`, and the floorplan,
 clocking and budgets in :doc:`plan`.
 
-The current figures come from the release build of version 1.0, runs tile-11
-and top-20 trim (``runs/release-1.0.rst``), unless a row names another run
-(``runs/README.rst``). A few notes quote earlier runs, which are named
+Version 1.1 returns the frame length and the thresholds in every read
+response (:doc:`interface`, section Read-back). It was made as an engineering
+change on version 1.0's routed top (:doc:`plan`, section Release 1.1), and
+its ports, pins, outline, power grid and tile are those of 1.0. The top's
+current figures come from that change, run top-21 (``runs/eco-1.1.rst``),
+made on the top of the release build of version 1.0. The tile's come from
+that build, run tile-11 (``runs/release-1.0.rst``). A row that names another
+run says so (``runs/README.rst``). A few notes quote earlier runs, which are named
 where they appear. Each figure is given once, with its run, so that a later
 run changes it in one place. Neither level is signed off. The sign-off
 command gives SIGNOFF OPEN at both, for the reasons listed under
@@ -227,40 +232,40 @@ and it lies inside the budgets of the block.
      - Run
    * - ``fec_decoder`` ``clk``
      - sign-off mean
-     - 611.8
-     - 470.2
-     - 389.8
-     - top-20 trim
+     - 612.3
+     - 470.6
+     - 390.0
+     - top-21 readback_trim
    * - ``fec_decoder`` ``clk``
      - spread of the port registers
-     - 35.4
-     - 35.2
-     - 36.0
-     - top-20 trim
+     - 35.8
+     - 35.5
+     - 36.3
+     - top-21 readback_trim
    * - ``fec_decoder`` ``tx_clk``
      - sign-off mean
-     - 490.1
-     - 389.2
-     - 331.6
-     - top-20 trim
+     - 493.9
+     - 392.1
+     - 334.3
+     - top-21 readback_trim
    * - ``fec_decoder`` ``tx_clk``
      - spread of the port registers
-     - 31.3
-     - 23.9
-     - 19.6
-     - top-20 trim
+     - 31.2
+     - 23.8
+     - 19.5
+     - top-21 readback_trim
    * - ``fec_decoder`` ``clk``
      - view mean (``.latency``)
-     - 593.7
-     - 459.0
-     - 382.1
-     - top-20 trim views
+     - 594.4
+     - 459.6
+     - 382.6
+     - top-21 readback_trim views
    * - ``fec_decoder`` ``tx_clk``
      - view mean (``.latency``)
-     - 460.1
-     - 372.3
-     - 321.1
-     - top-20 trim views
+     - 462.8
+     - 374.8
+     - 323.4
+     - top-21 readback_trim views
    * - ``fec_tile`` ``clk``
      - view mean (``.latency``)
      - 211.6
@@ -331,23 +336,23 @@ Sign-off drives each input with a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 4 fF. The hand-off views leave the driver out, and the driver of
 the chip is timed at the chip.
 
-.. list-table:: Worst slack against these budgets (run top-20 trim, sign-off)
+.. list-table:: Worst slack against these budgets (run top-21 readback_trim, sign-off)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - setup, ``func``, SS
-     - +9.5 ps
+     - +7.0 ps
      - ``tx_rst_n`` into the transmit valid register of lane 0
    * - output setup, ``func``, SS
-     - +173.5 ps
+     - +172.8 ps
      - tile 7 to ``tx_out_data[369]``
    * - hold, ``func`` and ``shift``, FF
-     - +5.3 ps
+     - +4.5 ps
      - between two registers of the control unit inside the top, on a scan path
    * - setup, ``shift``, SS
-     - +1,378.0 ps
+     - +1,376.0 ps
      - ``scan_en`` to the SE pin of ``tx_data[409]``
 
 Resets
@@ -426,8 +431,9 @@ flops and one ``tx_clk`` chain of 513. The scan shift simulation
 period and checks that each bit leaves after the length of its chain,
 inverted where the chain has odd parity. The parity of each chain is traced
 from the netlist and is not recorded in the repository. The simulation passes
-on the tile of run tile-11 and on the top of run top-20 trim, where it finds
-22,819 scan flops on 20 chains. No chain ends on a flop that takes its data
+on the tile of run tile-11 and on the top of run top-21 readback_trim, where
+it finds 22,819 scan flops on 20 chains, as on release 1.0, since the change
+adds no flop. No chain ends on a flop that takes its data
 from a port.
 
 The scan ports are timed as ordinary ports of their domain (see
@@ -457,11 +463,11 @@ In the top, the flow builds the tree itself after global placement
 (``flow/fec_decoder/scan_enable_tree.tcl``): 156 leaf buffers of at most 24
 sinks each, under 20 spine buffers that chain outwards from the pin, so that
 at most 13 buffers stand between the pin and an SE pin or a tile's
-``scan_en``. On run top-20 trim its own slack is +1,377.6 ps for setup and
-+139.5 ps for hold at SS, and +2,003.7 ps and +47.9 ps at FF, over 3,715
-endpoints. Flat timing across both levels, where the enable runs through the
-top's tree and then the tile's chain, reads +89.6 ps of setup at SS over
-23,019 endpoints, 19,304 of them in tiles, and +35.8 ps of hold at FF
+``scan_en``. On run top-21 readback_trim its own slack is +1,375.0 ps for
+setup and +139.9 ps for hold at SS, and +2,001.8 ps and +48.4 ps at FF, over
+3,715 endpoints. Flat timing across both levels, where the enable runs
+through the top's tree and then the tile's chain, reads +87.5 ps of setup at
+SS over 23,019 endpoints, 19,304 of them in tiles, and +35.9 ps of hold at FF
 (``runs/fec_decoder_scan_enable.rst``). The 2000 ps budget outside the block
 therefore leaves under 100 ps to spare inside it.
 
@@ -548,19 +554,19 @@ the limit and is not budgeted here.
      - 2.0%
      - 1.12% (7.85 mV)
      - 0.95% (6.66 mV)
-     - top-20 trim sign-off
+     - top-21 readback_trim sign-off
    * - ``fec_decoder`` drop, every clock gate open (the project's analysis,
        which reads VDD 1.069% and VSS 1.195% on the workload)
      - 2.0%
      - 1.083% (7.58 mV)
      - 1.224% (8.57 mV)
-     - top-20 trim, ``make measures``
+     - top-21 readback_trim, ``make measures``
    * - both levels at 1.25 times, every clock gate open (the top's drop at
        the worst tile's pins plus the tile's own)
      - 3%
      - 1.552%
      - 1.589%
-     - top-20 trim and tile-11, ``make measures``
+     - top-21 readback_trim and tile-11, ``make measures``
    * - ``fec_tile`` power (bench run ``tile_workload``)
      - none
      - 16.69 mW
@@ -576,12 +582,12 @@ the limit and is not budgeted here.
      - none
      - 155.3 mW
      -
-     - top-20 trim sign-off
+     - top-21 readback_trim sign-off
    * - ``fec_decoder`` power, every clock gate open
      - none
-     - 161.0 mW
+     - 161.1 mW
      -
-     - top-20 trim, ``make measures``
+     - top-21 readback_trim, ``make measures``
 
 The chip must supply each bump of the map at its site. The specification's
 design point is 1.25 times the decoder power in the table. The workload
@@ -598,10 +604,11 @@ Hand-off views
 
 ``make views`` writes the views of both levels into ``build/handoff/``, one
 folder for each level, from the sign-off database of each level. That is the
-engineering-change variant of the tile (``make tile-eco``) and the Vt trim of
-the top (``make top-trim``). It is the last step of ``make signoff``. The
-views of the release build (runs tile-11 and top-20 trim) were written in
-159 s. ``build/`` is
+engineering-change variant of the tile (``make tile-eco``) and, for release
+1.1, the last stage of the read-back change on the top
+(``make top-readback-trim``; ``make top-trim`` for 1.0). It is the last step
+of ``make signoff``. The current views (runs tile-11 and top-21
+readback_trim) were written in one ``make views``. ``build/`` is
 not committed, and the views themselves are not in the repository.
 
 ``flow/common/views.tcl`` writes each corner in a separate session, because
@@ -668,9 +675,9 @@ Estimates
 
 Several figures of the views are estimates. Flat timing of both netlists with
 their parasitics (``make flat-timing``) is the reference for paths across the
-edge of a tile. On run top-20 trim it passes in both modes at SS and FF, with
-a worst setup slack of +9.6 ps at SS and a worst hold slack of +1.3 ps at
-FF.
+edge of a tile. On run top-21 readback_trim it passes in both modes at SS
+and FF, with a worst setup slack of +1.4 ps at SS (``rst_n`` into tile 0) and
+a worst hold slack of +3.3 ps at FF.
 
 * The timing models carry no power. The power figures of this document come
   from sign-off on the bench workload.
@@ -695,16 +702,18 @@ FF.
 
 Sign-off traces the metal and vias of the layout to the pins of the cells,
 because the kit has no device deck for LVS. The 258 rules of the DRC deck
-leave no judged marker on run top-20 trim. The antenna check is not
+leave no judged marker on run top-21 readback_trim. The antenna check is not
 applicable, because the kit gives no antenna rules, and the antenna data of
 the abstract has not been checked. The fault check of the sign-off command is
 not applicable either, and the hand-off carries no fault list and no test
-patterns.
+patterns. Release 1.1 changes the capture values of the 32 egress
+registers of lanes 2 and 3, so patterns and fault coverage written for 1.0
+must be generated again for 1.1.
 
 Open items
 ----------
 
-``signoff/pending`` lists two open rows.
+``signoff/pending`` lists three open rows.
 
 .. list-table::
    :header-rows: 1
@@ -722,19 +731,20 @@ Open items
        Each of its yosys-abc ``pdr`` runs was stopped without a verdict by
        the CPU limit of 13 s that is fixed inside the command (at frame 2 in
        the run of 2026-12-23 with signoff 1.6d), and each mutant stays a
-       survivor. The bounded stand-in, ``make mutant-miter``, finds no output
-       difference on any of the seven up to frame 10 after reset. That is
-       not a proof, and six of the 13 caught control mutants show no
-       difference by frame 10 either. The arguments for each survivor are in
-       :doc:`verification`, section Mutants.
-   * - ``fec_decoder:levels``
-     - The top's level check carries the whole sign-off run of the tile
-       (tile-11), and that run is open
-       on its control mutants.
+       survivor. The stand-in, ``make mutant-miter``, proves all eight
+       survivors equivalent to the unmutated tile by induction over one clock
+       edge, on an invariant of reachable states that it proves inductive in
+       its own check, beside a bounded comparison to frame 10. The proof and
+       the arguments for each survivor are in :doc:`verification`, section
+       Mutants.
+   * - ``fec_decoder:levels``, ``fec_decoder_eco:levels``
+     - The top's level check, in release 1.0's configuration and in release
+       1.1's, carries the whole sign-off run of the tile (tile-11), and that
+       run is open on its control mutants.
 
-Neither row concerns the layout, the timing or the views. By the arguments in
-:doc:`verification`, the survivors change no output, and no change of the RTL
-answers them.
+None of the rows concerns the layout, the timing or the views. By the proof
+in :doc:`verification`, the survivors change no output, and no change of the
+RTL answers them.
 
 The following have not been run or are not recorded, as stated in the
 sections above:

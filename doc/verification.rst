@@ -115,7 +115,8 @@ The tile catches 29 of 30 over all modules and 13 of 20 in control logic,
 against a bar of 70%, so ``fec_tile:mutants`` stands in ``signoff/pending``.
 The same set survives after the timing changes to the tile RTL, at new line
 numbers. Each of the seven control survivors, and the one left in the first
-draw, changes no output by the arguments below. The arguments use one
+draw, changes no output, as ``make mutant-miter`` proves (below). The
+arguments in the table give the reasons. They use one
 property of the rule: when two of a position's rows are
 present, not erased and clear (``s = 0`` and ``e1 = 0`` in every check), none
 of its bits is erased, every bit sees ``a >= 2`` and ``u <= 1``, and no bit
@@ -176,39 +177,123 @@ scales only wall-clock time-outs. The row in ``signoff/pending`` starts with
 design within its own limit. Every run of the check since the timing changes
 to the tile RTL has given the same 13 of 20 and the same survivors.
 
-``make mutant-miter`` (``scripts/mutant_miter/run.sh``) stands in for the
-proof with a bounded check. From the sign-off run's ``mutants/mutated.v`` it
-builds a miter of the unmutated tile against each control survivor. Each
-clock gate becomes the enable ``ENA | SE`` of the flops it clocks, scan is
-held off, and the transmit clock is tied to ``clk``. Both copies start from
-one arbitrary state, ``rst_n`` and ``tx_rst_n`` are low in steps 0 to 2, and
-every output is compared from step 3. yosys-abc (``&scorr``, then ``bmc3``,
-one thread each, at most 900 s a mutant) finds no output difference on any
-of the seven up to frame 10, in 161 s for the seven at four at a time.
+``make mutant-miter`` stands in for the command's proof with two checks on
+the sign-off run's ``mutants/mutated.v``, and fails if either fails. Both
+replace each clock gate by the enable ``ENA | SE`` of the flops it clocks.
 
-This is not a proof, and the bound is shallow. The first position accepted
-after reset reaches the outputs in step 10. Of the 13 control mutants that
-the bench catches, 7 differ by frame 10 (90, 96, 97, 98, 100, 102 and 109)
-and 6 do not (93, 94, 95, 99, 103 and 107). Mutants 95 and 107 differ at
-frame 11, while frame 11 stays undecided after 900 s on survivor 91 and on
-caught mutants 93, 94, 99 and 103, and after 3,600 s on survivors 91, 92, 101
-and 104 (105, 106 and 108 were stopped before their limit), so the check
-stops at frame 10. A random
-search of the same miter in Verilator, from 10,800 random start states over
-16 million cycles of sparse errors, random flags, thresholds and resets, found
-no difference on any survivor, while caught mutants 93 and 95 differed in
-44,868 and 93,468 of 400,000 cycles. That search is not part of the
-repository. Two attempts at an unbounded proof, also outside the repository, did
-not settle any survivor. The first was yosys-abc ``pdr`` after ``&scorr`` on the
-seven miters that ``make mutant-miter`` writes, one thread each. After 31 minutes
-every one was still at frame 10 or 11 with a growing clause count, and the runs
-were stopped. The second was ``&scorr`` with 2, 4 and 8 frames of induction on
-survivor 92's miter, from the arbitrary start and from a start of zeros. It
-merged at most 47 of the 3,361 flops that remain after one frame: about 970 of
-the mutant's flops are not proved equal to their unmutated twins. So
-survivor 92 still has no proof, and the stand-in stays bounded. ``make check-scripts`` feeds the check mutant 98
-(``tx_out_valid`` stuck at 1) from the tile's CI run, and the check must fail
-on it.
+The bounded check (``scripts/mutant_miter/run.sh``) builds a miter of the
+unmutated tile against each control survivor, with scan held off and the
+transmit clock tied to ``clk``. Both copies start from one arbitrary state,
+``rst_n`` and ``tx_rst_n`` are low in steps 0 to 2, and every output is
+compared from step 3. yosys-abc (``&scorr``, then ``bmc3``, one thread each,
+at most 900 s a mutant) finds no output difference on any of the seven up to
+frame 10, in 160 s at four at a time. The bound is shallow: the first
+position accepted after reset reaches the outputs in step 10, and 6 of the 13
+caught control mutants (93, 94, 95, 99, 103 and 107) show no difference by
+frame 10 either. Frame 11 stays undecided after 3,600 s on several survivors,
+so the check stops at frame 10.
+
+Proof of the survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+The proof (``scripts/mutant_miter/prove.sh``) covers every survivor of both
+draws. Each survivor changes one clock gate's enable and nothing else, so in
+one clock edge the mutant can only load a group of flops that the unmutated
+tile holds, or hold one that it loads. The mutant is equivalent if the loaded
+value always equals the held one. From an arbitrary state it does not, so the
+proof rests on an invariant of the unmutated tile and on a relation between
+the states of the two designs, and each is checked over one clock edge of the
+next-state logic. ``scripts/mutant_miter/make_step.py`` writes that logic from
+``mutated.v``. The netlist keeps no flop names, so they are taken in order
+from the run's ``mutants/rtl.json`` and each pair must agree in width and
+clock. The proof holds whatever the names are, because the invariant and the
+relation are proved over the bits they name, and a wrong name can only make a
+part fail.
+
+The invariant (``invariant.sv``, beside the script) has these clauses:
+
+* The oldest flags are one-hot, or all clear with no valid slot (the start of
+  zeros), and every copy in the slots and rows equals the window control's.
+* The threshold copies are equal and one-hot once any slot is valid.
+* In the cycle after a reset edge every window flag has its reset value.
+  Outside it, each slot's ``iterate`` and ``use_row`` copies equal those
+  decoded from the window flags.
+* A position that carries data never holds ``r = 3``.
+* A valid position that is neither a chain start nor the oldest has a valid
+  predecessor, and an invalid slot is erased except in the start of zeros.
+* In each live row (valid, not erased and not the oldest), ``e1`` of a check
+  is set exactly when one of the twelve bits it covers is at ``r = 0`` in a
+  position that carries data, and ``e2`` when two are. The position two back
+  is left out once the one before it has become the oldest.
+
+The relation (``relation.sv``) holds when the two states are equal in every
+flop except the bits of invalid slots and the rows of invalid or erased
+positions. Those are never read into a live value or an output, and a mutant
+that gates less does load them where the unmutated tile holds them, for
+example every slot in the cycle after a reset edge.
+
+``step.sv`` holds the two checks. Every input is free in both, scan enable
+included, and the transmit clock steps with ``clk``. That covers either clock
+stepping alone as well, because neither domain reads the other's flops. The
+first proves that the invariant holds in the start of zeros and after one
+edge, both from a state where it holds and from any state in the second cycle
+of a reset. The second runs for each
+mutant. From related states, where the unmutated one meets the invariant or
+``rst_n`` is low, one edge of each design leaves them related, and their
+outputs are equal. So every survivor's outputs equal the tile's in every
+cycle, from the start of zeros that the sign-off command uses and from any
+common start once ``rst_n`` has been low for two cycles. Each check is split
+into 87 parts (the window control, each slot, each check of each row, the
+other flops and the outputs), and yosys-abc proves each on its own cone with
+``dsat``. A part that is satisfiable, undecided within 600 s or without a
+verdict fails the check. As one SAT problem, the miter of survivor 92 was
+still undecided after 35 minutes, when it was stopped.
+
+.. list-table:: Proof in ``make mutant-miter`` of 2026-12-24
+   :header-rows: 1
+
+   * - Survivor
+     - Result
+     - Time
+   * - invariant
+     - inductive, 87 of 87 parts
+     - 30 s
+   * - 29
+     - equivalent
+     - 169 s
+   * - 91
+     - equivalent
+     - 177 s
+   * - 92
+     - equivalent
+     - 162 s
+   * - 101
+     - equivalent
+     - 161 s
+   * - 104
+     - equivalent
+     - 176 s
+   * - 105
+     - equivalent
+     - 188 s
+   * - 106
+     - equivalent
+     - 184 s
+   * - 108
+     - equivalent
+     - 190 s
+
+That run read ``build/signoff/fec_tile/mutants``, whose ``mutated.v`` is the
+same file as the release build's. The proof takes 381 s at four at a time
+(33 CPU minutes with the bounded check). Without the clauses on ``e1`` and ``e2`` the invariant is still
+inductive, but survivor 92 fails in row 4 and survivor 106 in the bits of
+slot 0, both from states that the tile cannot reach. Without the clause on
+the slots' copies the invariant itself fails, in row 0. The proof also fails on
+caught mutants 93, 94, 95 and 107. ``make check-scripts`` feeds the bounded
+check mutant 98 (``tx_out_valid`` stuck at 1) and the proof mutant 95 (slot
+2's bit gate opens only for the write), both from the tile's CI run, and each
+check must fail on its mutant. Mutant 95 fails in the bits of slot 2, in
+35 s, and differs only from frame 11 in the bounded check.
 
 Project checks
 --------------
@@ -218,15 +303,15 @@ project: flat timing across both levels, the scan shift simulation, the
 four-state reset simulation, the measures (with ``scan_en`` timed on its own
 at the shift period and the every-gate-open bound of power and IR drop), the
 placement, floorplan and Vt checks, the sign-off excerpt, the IR maps and the
-mutant miter. ``make check-scripts`` feeds each of them a bad input (a small
+mutant miter and proof. ``make check-scripts`` feeds each of them a bad input (a small
 hand-written tile placement with open supply pins, an SLVT share of 75% and a
 flop without scan, a chain broken after its first flop, a pass-through stage
 whose valid flop has no reset, a top with one tile, a report without its DRC
 section, constraints that hold ``scan_en`` by case analysis, four gated flops
 at the far end of a narrow 30 um rail pair, which pass with their gate closed
-and fail with it open, missing files, and a caught tile mutant) and passes
-only if each one fails with its expected message. The inputs are in ``tests/cases/scripts/``, except the mutant, which
-comes from the tile's sign-off run in CI, so the case fails when that run has
+and fail with it open, missing files, and two caught tile mutants) and passes
+only if each one fails with its expected message. The inputs are in ``tests/cases/scripts/``, except the mutants, which
+come from the tile's sign-off run in CI, so those cases fail when that run has
 not been made. It runs in CI. ``scripts/check_placed.tcl`` crashes inside ``check_power_grid``
 (signal 11) when a supply net has no shapes at all. It still exits non-zero,
 so the case input keeps one rail on each supply net.

@@ -84,3 +84,25 @@ top-readback-hold:
 	test -f $(TOP_READBACK_HOLD_RESULTS)/6_1_fill.odb
 	cp $(TOP_READBACK_RESULTS)/6_final.sdc $(TOP_READBACK_HOLD_RESULTS)/6_final.sdc
 	$(TOP_READBACK_HOLD_ORFS) do-6_report do-gds
+
+# Vt trim after the change, in the variant whose 6_final files are release 1.1's sign-off database: the
+# steps of flow/fec_decoder/eco.tcl once more, since the change's detailed routing moves clock wires too
+# (tile 0's clk pin arrived 5.3 ps later on run top-21, and its flops 33.0 ps after the top's registers
+# against the project's 30 ps). Port budgets count from the registers of a slack-only sign-off run of the
+# hold stage, as for release 1.0's trim.
+TOP_READBACK_TRIM_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/readback_trim
+TOP_READBACK_TRIM_ORFS = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=readback_trim,$(TOP_ORFS))
+TOP_READBACK_TRIM_SIGNOFF = build/signoff/fec_decoder_eco_hold
+
+.PHONY: top-readback-trim
+
+top-readback-trim:
+	rm -f $(TOP_READBACK_TRIM_RESULTS)/6_1_fill.odb $(TOP_READBACK_TRIM_RESULTS)/6_final.odb
+	-cd $(ECO_SRC) && signoff run signoff/fec_decoder_eco.toml --only slack -D variant=readback_hold \
+	  --out $(TOP_READBACK_TRIM_SIGNOFF) -j 4
+	$(TOP_READBACK_TRIM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_10_readback_trim \
+	  ECO_SOURCE=$(TOP_READBACK_HOLD_RESULTS) ECO_SETUP_MARGIN=2 ECO_HOLD_MARGIN=5 ECO_AGREEMENT_PS=$(TOP_AGREEMENT_PS) \
+	  ECO_SIGNOFF_SDC=$(ECO_SRC)/$(TOP_READBACK_TRIM_SIGNOFF)/timing/func/SS/effective.sdc
+	test -f $(TOP_READBACK_TRIM_RESULTS)/6_1_fill.odb
+	cp $(TOP_READBACK_HOLD_RESULTS)/6_final.sdc $(TOP_READBACK_TRIM_RESULTS)/6_final.sdc
+	$(TOP_READBACK_TRIM_ORFS) do-6_report do-gds

@@ -355,3 +355,39 @@ and the fix.
      - 0
      - 3,225 (sign-off)
      - ``release-1.0.rst``
+   * - top-21a readback
+     - release 1.1 change on top-20 trim (release 1.0 build); new cones' ``rst_n`` on the port's own net
+     - detailed route of the changed nets to 0 violations; stopped before writing its database on a script edit made while it ran
+     - -10.4 at the change's global route (the port's old ``rst_n`` paths)
+     - +5.3 after repair; -66.1 on the changed registers before it
+     - not read
+     - 0
+     - not written
+     - ``eco-1.1.rst``
+   * - top-21 readback
+     - top-21a with ``rst_n`` from the port's buffer tree; 159 cone cells, 166 swept, 31 isolation and 38 repair cells; route 18 min 47 s on 8 threads
+     - GDS; whole sign-off FAIL on ``frozen`` (swept cells not yet excepted) and ``record`` (no row yet), every other check passes
+     - +7.9 / 0 sign-off; flat +7.8
+     - +29.4 SS / +4.5 FF sign-off; flat FF -5.7 (``dec_data[56]`` of tile 3 into the new cone) and 61 paths under 3 ps
+     - not read
+     - 0
+     - 3,232 (sign-off)
+     - ``eco-1.1.rst``
+   * - top-21 readback_hold
+     - top-21 readback with 62 delay buffers on the 61 pins that flat timing lists at FF
+     - GDS; whole sign-off with ``--record``: OPEN (levels); flat timing passes; ``make measures`` fails tile 0's clock agreement (+33.0 ps against 30)
+     - +7.0 / 0 sign-off; flat +7.5
+     - +29.4 SS / +4.5 FF sign-off; flat +15.9 / +3.3
+     - not read
+     - 0
+     - 3,236 (sign-off)
+     - ``eco-1.1.rst``
+   * - top-21 readback_trim
+     - top-21 readback_hold with release 1.0's Vt trim once more: four of the tiles' balance buffers to SLVT
+     - GDS; whole sign-off with ``--record``: OPEN (28 pass; levels open), frozen and goals pass (290 added, 166 swept, 4 resized, 0 moved, 647 nets rerouted); flat timing, measures, scan shift, reset simulation and views pass
+     - +7.0 / 0 sign-off; shift +1,376.0; flat +1.4
+     - +29.4 SS / +4.5 FF sign-off; flat +15.9 / +3.3
+     - not read
+     - 0
+     - 3,236 (sign-off)
+     - ``eco-1.1.rst``

@@ -13,6 +13,20 @@ fec_decoder,setup_slack_ns,0.009536
 fec_decoder,synth_cells,13596
 fec_decoder,timed_endpoints,30093
 fec_decoder,wire_length_um,200324
+fec_decoder_eco,bench_throughput_gbps,544
+fec_decoder_eco,cell_area_um2,3236.12
+fec_decoder_eco,core_area_um2,109886
+fec_decoder_eco,die_area_um2,111721
+fec_decoder_eco,excepted_endpoints,1026
+fec_decoder_eco,exceptions,3
+fec_decoder_eco,hold_slack_ns,0.004529
+fec_decoder_eco,max_delays_ns,5
+fec_decoder_eco,period_ns,0.941
+fec_decoder_eco,power_mw,155.347
+fec_decoder_eco,setup_slack_ns,0.007043
+fec_decoder_eco,synth_cells,13596
+fec_decoder_eco,timed_endpoints,30093
+fec_decoder_eco,wire_length_um,206414
 fec_tile,cell_area_um2,4896.94
 fec_tile,core_area_um2,9640.88
 fec_tile,die_area_um2,10088.2

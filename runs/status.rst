@@ -22,6 +22,14 @@ Closed
 * The top's ``scan_en`` has a built tree (``flow/fec_decoder/scan_enable_tree.tcl``) and meets the 5 ns
   shift cycle: setup +1,377.6 ps and hold +139.5 ps at SS, hold +47.9 ps at FF
   (``fec_decoder_scan_enable.rst``).
+* Release 1.1's read-back change (``eco-1.1.rst``): the interface text and its design review, the RTL,
+  model and bench patches in ``eco/``, the change scripts in three stages on release 1.0's routed top, and
+  the sign-off configuration ``signoff/fec_decoder_eco.toml`` with its ``[frozen]`` table and goals. Run
+  top-21 readback_trim, made on the release build of 1.0, gives SIGNOFF OPEN with 28 checks passing and only
+  ``levels`` open; frozen, equiv, goals, DRC and LVS pass, and flat timing, the measures, the scan shift and
+  reset simulations, the IR maps and the views all pass or were written.
+* The tile's eight control survivors are proved equivalent to the unmutated tile by ``make mutant-miter``
+  (induction over one clock edge on an invariant proved inductive in its own check).
 * The project's own checks, each seen to fail on a bad input (``make check-scripts``), and CI.
 * The integration notes (``doc/integration.rst``) and the IR maps of both rails (``make ir-maps``).
 
@@ -32,11 +40,16 @@ Open
   clock-gate enable mutants that the sign-off command cannot decide within its own limits, so the row is
   marked ``tool:``. Its first proof compares each enable as an output. Its second analysis, with the gates
   taken as enables, was stopped by the command's fixed CPU limit of 13 s at frame 2 on all eight survivors
-  in the run of 2026-12-23. ``make mutant-miter`` stands in, bounded to frame 10 (``doc/verification.rst``).
-* ``fec_decoder:levels``: the top's level check carries the tile's open verdict.
-* Margins that pass but are slim: flat ``scan_en`` setup into the tiles +89.6 ps at SS (the tile's own chain
-  of 1.4 ns and the top's tree share the budget; a built tree in the tile has not been made), FF hold +5.3 ps
-  at the top and +1.3 ps in flat timing.
+  in the runs of 2026-12-23 and 2026-12-24 (signoff 1.6d). ``make mutant-miter`` stands in and proves all
+  eight equivalent (``doc/verification.rst``).
+* ``fec_decoder:levels`` and ``fec_decoder_eco:levels``: the top's level check carries the tile's open
+  verdict.
+* Release 1.1 has not been built by one ``make signoff`` from a clean checkout; its figures come from run
+  top-21 on the release build of 1.0.
+* Margins that pass but are slim (run top-21 readback_trim): flat setup of ``rst_n`` into tile 0 +1.4 ps at
+  SS, flat ``scan_en`` setup into the tiles +87.5 ps at SS (the tile's own chain of 1.4 ns and the top's
+  tree share the budget; a built tree in the tile has not been made), FF hold +4.5 ps at the top and +3.3 ps
+  in flat timing.
 * The top's every-gate-open VDD figure is not a bound: the project's analysis reads the workload's VDD drop
   lower than the sign-off command (1.069% against 1.12%).
 
@@ -45,7 +58,8 @@ RTL freeze
 
 The RTL is frozen from commit ``b20bd07``. A later RTL change needs a reason from a report, a review or a
 failing test. The tile's control mutants are the one function check still open at freeze. Their survivors
-change no output by the arguments in ``doc/verification.rst``, so no RTL change answers them.
+change no output, as ``make mutant-miter`` proves (``doc/verification.rst``), so no RTL change answers them.
+Release 1.1 changes the RTL only through the patches in ``eco/``, so the frozen RTL still builds release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +72,7 @@ change no output by the arguments in ``doc/verification.rst``, so no RTL change 
      - at most 10,090, measured 10,088 (tile-11)
    * - ``fec_decoder``
      - 689.63 x 162.00
-     - at most 111,725, measured 111,721 (top-20 trim)
+     - at most 111,725, measured 111,721 (top-20 trim and top-21 readback_trim)
 
 CI
 --

@@ -138,12 +138,17 @@ expect_failure scripts/reset_xsim.sh "fec_tile with a pass-through stage whose v
   "^XSIM FAIL at [0-9.]+ ns: tx_out_valid 1, expected 0 \(tx_rst_n 0\)$" "^reset_xsim fec_tile: FAIL$" -- \
   env RTL_DIR=$rtl XSIM_WORK=$scratch/xsim XSIM_SECONDS=100 scripts/reset_xsim.sh fec_tile
 
-# The mutant miter reads the mutants of a sign-off run, by default those of the tile's CI run, so this case
-# fails when that run has not been made.
+# The mutant miter and proof read the mutants of a sign-off run, by default those of the tile's CI run, so
+# these cases fail when that run has not been made.
 mutants=${CI_TILE_MUTANTS:-$root/build/ci_tile/mutants}
 expect_failure scripts/mutant_miter/run.sh "mutant 98, tx_out_valid stuck at 1, to frame 4" \
   "^mutant 98: difference at frame 3, [0-9]+ s$" "^FAIL mutant_miter: of 1 mutants to frame 4, 1 differ," -- \
   env MUTANTS=98 scripts/mutant_miter/run.sh "$mutants" $scratch/mutant_miter 4 60
+
+expect_failure scripts/mutant_miter/prove.sh "mutant 95, a slot's bit gate open only for the write" \
+  "^invariant: proved, 87 of 87 parts, [0-9]+ s$" "^mutant 95: fails in the bits of slot [0-4] after one edge, [0-9]+ s$" \
+  "^FAIL mutant_proof: 1 of 1 mutants not proved$" -- \
+  env MUTANTS=95 scripts/mutant_miter/prove.sh "$mutants" $scratch/mutant_proof 60
 
 # database checks
 expect_failure scripts/vt_share.tcl "small tile with 3 of 4 cells SLVT" \

@@ -80,7 +80,8 @@ began=$(date +%s)
   step top_flow mk top-trim TILE_PLACED="$tile_odb"
   if [ "$release" = 1.1 ]; then
     step eco_source mk eco-source && step eco_synth mk eco-synth && step top_eco mk top-readback TILE_PLACED="$tile_odb" &&
-      step top_eco_hold mk top-readback-hold TILE_PLACED="$tile_odb"
+      step top_eco_hold mk top-readback-hold TILE_PLACED="$tile_odb" &&
+      step top_eco_trim mk top-readback-trim TILE_PLACED="$tile_odb"
   fi
 } &
 {
@@ -106,7 +107,7 @@ wait
 ended=$(date +%s)
 expected="top_flow tile_signoff mutant_miter xsim top_signoff measures ir_maps scan_sim flat_timing views"
 if [ "$release" = 1.1 ]; then
-  expected="$expected eco_source eco_synth top_eco top_eco_hold"
+  expected="$expected eco_source eco_synth top_eco top_eco_hold top_eco_trim"
 fi
 failed=0
 for name in $expected; do

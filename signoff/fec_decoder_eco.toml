@@ -8,11 +8,13 @@ views = "build/fec_decoder/views"
 work = "build/fec_decoder"
 tile_work = "build/fec_tile"
 eco_work = "build/eco/fec_decoder"
+# the change's last stage, whose 6_final files are release 1.1's sign-off database
+variant = "readback_trim"
 
 [files]
 synth = "$eco_work/results/asap7/fec_decoder/base/1_2_yosys.v"
-odb = "$work/results/asap7/fec_decoder/readback_hold/6_final.odb"
-gds = "$work/results/asap7/fec_decoder/readback_hold/6_final.gds"
+odb = "$work/results/asap7/fec_decoder/$variant/6_final.odb"
+gds = "$work/results/asap7/fec_decoder/$variant/6_final.gds"
 
 [frozen]
 start = "$work/results/asap7/fec_decoder/trim/6_final.odb"
@@ -43,3 +45,19 @@ reason = "scan chains are stitched and scan_en drives the clock gates' test enab
 [[mutants.keep]]
 module = "fec_tile"
 reason = "fec_tile is a hardened block whose mutants are drawn and caught under its own configuration, so the top's draw falls on the top's own logic"
+
+# the change's own cells: the 159 cells of the 32 registers' cones in the patched RTL's synthesis, and its
+# repair, which was 131 cells in run top-21 (31 buffers beside boundary drivers, 38 of repair_design and
+# repair_timing, 62 hold buffers of the readback_hold stage)
+[[goal]]
+figure = "cells_added"
+max = 290
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"

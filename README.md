@@ -16,9 +16,13 @@ both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
 
 ## Targets and results
 
-Every figure comes from the release build of version 1.0 (commit `920e5a3`;
-runs tile-11 and top-20 trim, one `make signoff` from a clean checkout into an
-empty build folder, `runs/release-1.0.rst`), unless a row names another source.
+Version 1.1 adds configuration read-back to the responses (`doc/interface.rst`,
+section Read-back) as an engineering change on version 1.0's routed top. The
+top's figures below come from that change, run top-21 (stages `readback`,
+`readback_hold` and `readback_trim`, commit @C11@), made on the top of the release build
+of version 1.0 (run top-20 trim, commit `920e5a3`). The tile is version
+1.0's (run tile-11 of that build). Run top-21 is not a release build of 1.1:
+that is one `make signoff` from a clean checkout, and it has not been run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -31,22 +35,23 @@ empty build folder, `runs/release-1.0.rst`), unless a row names another source.
 | tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-11 sign-off, `920e5a3` |
 | tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-11 sign-off, `920e5a3` |
 | tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-11 sign-off, `920e5a3` |
-| top setup at SS, func / shift | 0 | +9.5 ps (TNS 0) / +1,378.0 ps (`scan_en` to `tx_data[409]` SE) | top-20 trim sign-off, `920e5a3` |
-| top hold, SS / FF, both modes | 0 | +29.4 / +5.3 ps | top-20 trim sign-off, `920e5a3` |
-| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,377.6 / +2,003.7 ps, hold +139.5 / +47.9 ps, 3,715 endpoints | top-20 trim, `make measures`, `920e5a3` |
-| top clock checks | port skew 47.05 ps | clk 35.4 ps, tx_clk 31.3 ps at SS | top-20 trim sign-off, `920e5a3` |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-20 trim sign-off, `920e5a3` |
-| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.0 mW); see the note below | top-20 trim, `make measures`, `920e5a3` |
-| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-20 trim and tile-11, `make measures`, `920e5a3` |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,335 placed; 111,721 um2 (689.63 x 162.00 um) | top-20 trim sign-off, `920e5a3` |
-| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-20 trim sign-off, `920e5a3` |
-| flat timing across the levels | 0 | func: setup +9.6 ps at SS, hold +12.8 ps at SS, +1.3 ps at FF; shift: setup +734.5 ps at SS, `scan_en` setup +89.6 ps at SS, hold +35.8 ps at FF | `make flat-timing`, top-20 trim, `920e5a3` |
-| SLVT share | at most 28% a level | tile 25.7%, top 16.2% | `make measures`, tile-11 and top-20 trim |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk -1.4 to +28.2 ps, tx_clk -23.8 to -3.5 ps | `make measures`, top-20 trim, `920e5a3` |
-| scan chains | every chain shifts | tile 5 chains, top 20 chains | `make scan-sim`, tile-11 and top-20 trim, `920e5a3` |
-| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, sign-off, `920e5a3` |
-| mutants | 85% and 70% | top 30/30 and 20/20; tile 29/30 and 13/20 (open, `tool:`) | sign-off, `920e5a3` |
-| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% | sign-off, `920e5a3` |
+| top setup at SS, func / shift | 0 | +7.0 ps (TNS 0) / +1,376.0 ps (`scan_en` to `tx_data[409]` SE) | top-21 readback_trim sign-off, @C11@ |
+| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-21 readback_trim sign-off, @C11@ |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.0 / +2,001.8 ps, hold +139.9 / +48.4 ps, 3,715 endpoints | top-21 readback_trim, `make measures`, @C11@ |
+| top clock checks | port skew 47.05 ps | clk 35.8 ps, tx_clk 31.2 ps at SS | top-21 readback_trim sign-off, @C11@ |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-21 readback_trim sign-off, @C11@ |
+| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-21 readback_trim, `make measures`, @C11@ |
+| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-21 readback_trim and tile-11, `make measures`, @C11@ |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,459 placed; 111,721 um2 (689.63 x 162.00 um) | top-21 readback_trim sign-off, @C11@ |
+| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-21 readback_trim sign-off, @C11@ |
+| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 290 cells added | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, @C11@ |
+| flat timing across the levels | 0 | func: setup +1.4 ps at SS, hold +15.9 ps at SS, +3.3 ps at FF; shift: setup +731.3 ps at SS, `scan_en` setup +87.5 ps at SS and hold +35.9 ps at FF | `make flat-timing`, top-21 readback_trim, @C11@ |
+| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, tile-11 and top-21 readback_trim |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.1 to +27.5 ps, tx_clk -21.4 to -2.0 ps | `make measures`, top-21 readback_trim, @C11@ |
+| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, tile-11 and top-21 readback_trim, @C11@ |
+| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-21 sign-off, @C11@ |
+| mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | top-21 and tile-11 sign-off |
+| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | top-21 and tile-11 sign-off |
 
 The sign-off figure of IR drop is the command's, on the activity of the
 workload bench at the worst specified error rate, where about a tenth of the
@@ -58,26 +63,35 @@ the workload it reads VDD 1.069% and VSS 1.195% against the command's 1.12%
 and 0.95%, so the top's every-gate-open VDD figure lies under the command's
 workload figure and is not a bound. Scaled by its own ratio of open to
 workload drop, the command's top figures would be VDD 1.14% and VSS 0.98%.
+These figures are the same on run top-21 readback_trim as on release 1.0.
 
 ## Status
 
 The design is **not signed off**, and it will not be while a row stands in
-`signoff/pending`. Closed: the specification, model, RTL (frozen from
-`b20bd07`), benches, constraints by mode, the tile to GDS with every sign-off
-check but its control mutants, the top to GDS with every check of its own,
-flat timing, the measures, scan shift and reset simulations, the integration
-notes (`doc/integration.rst`) and CI. Open:
+`signoff/pending`. Closed: the specification, model, RTL (version 1.0 frozen
+from `b20bd07`, version 1.1 as the patches in `eco/`), benches, constraints by
+mode, the tile to GDS with every sign-off check but its control mutants, the
+top to GDS with every check of its own in both versions, flat timing, the
+measures, scan shift and reset simulations, the integration notes
+(`doc/integration.rst`) and CI. Open:
 
 - `fec_tile:mutants:control`: 13 of 20 against a bar of 14. The seven
   survivors are clock-gate enables that the sign-off command cannot decide
-  within its own limits (a `tool:` row). `make mutant-miter` finds no output
-  difference to frame 10 after reset, which is bounded and not a proof.
-- `fec_decoder:levels`: carries the tile's open verdict.
+  within its own limits (a `tool:` row). `make mutant-miter` proves all eight survivors of the tile's draws (29, 91,
+  92, 101, 104, 105, 106, 108) equivalent to the unmutated tile by induction over
+  one clock edge, on an invariant proved inductive in its own check (381 s),
+  beside its bounded check to frame 10 (`doc/verification.rst`).
+- `fec_decoder:levels` and `fec_decoder_eco:levels`: carry the tile's open
+  verdict.
+- Release 1.1 has not been built by one `make signoff` from a clean
+  checkout. Its figures come from run top-21, made on the release build of
+  1.0 (`runs/eco-1.1.rst`).
 
-Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +89.6 ps
-of the shift budget at SS, since the tile's own enable chain (1.4 ns) and the
-top's tree share it; FF hold is +5.3 ps at the top and +1.3 ps in flat
-timing. The top's every-gate-open VDD figure is not a bound (above).
+Weaknesses that pass: flat setup of `rst_n` into tile 0 keeps +1.4 ps at SS
+after the change's Vt trim brought tile 0's clock 6.7 ps earlier; the flat
+`scan_en` setup into the tiles keeps +87.5 ps of the shift budget at SS; FF
+hold is +4.5 ps at the top and +3.3 ps in flat timing. The top's
+every-gate-open VDD figure is not a bound (above).
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
 and the records.
@@ -94,12 +108,15 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | lock, design, bench, coverage and mutant checks at both levels, the four-state reset simulation, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
-| `make signoff` | every level to GDS, ECOs included, then the sign-off command at each level and every project script |
-| `make tile-eco`, `make top-trim` | each level's flow to its sign-off database |
+| `make ci` | lock, design, bench, coverage and mutant checks at both levels and on release 1.1's patched copy, the four-state reset simulation, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
+| `make signoff` | every level to GDS, ECOs included, then release 1.1's change on the top, the sign-off command at each level and every project script; it first checks that every tool it calls is installed, matplotlib too |
+| `make signoff RELEASE=1.0` | the same for version 1.0, without the change; the checks after the flow then read 1.0's top |
+| `make tile-eco`, `make top-trim` | each level's flow to its version 1.0 sign-off database |
+| `make eco-source`, `make eco-synth` | the repository copy with the patches of `eco/` applied and the top's cases regenerated; its synthesis |
+| `make top-readback`, `make top-readback-hold`, `make top-readback-trim` | release 1.1's change on 1.0's routed top, in three stages (`runs/eco-1.1.rst`) |
 | `make flat-timing`, `make measures` | flat timing across both levels; the targets that the sign-off command does not measure, `scan_en` at the shift period and the every-gate-open bound |
 | `make scan-sim`, `make xsim` | the scan shift simulation through every chain; the four-state reset simulation |
-| `make mutant-miter` | the tile's control survivors against the unmutated tile after reset, to frame 10 (bounded) |
+| `make mutant-miter` | the tile's survivors against the unmutated tile, to frame 10 after reset (bounded) and by induction (proof) |
 | `make ir-maps` | the IR maps in `runs/` |
 | `make views` | the hand-off views of both levels, in `build/handoff/` |
 | `make check-scripts` | each of the project's own checks on a bad input |
@@ -109,16 +126,16 @@ The test command is `make ci` (run by `.ci/run`).
 ## Hand-off views
 
 `make views` writes these views for each level into `build/handoff/LEVEL/`.
-They were written by the release build of version 1.0 (runs tile-11 and
-top-20 trim, commit `920e5a3`). The views are build products and are not
-committed.
+The current ones were written from run top-21 readback_trim (version 1.1's
+change on the release build of 1.0) and run tile-11, at commit @C11@. The
+views are build products and are not committed.
 
 | View | File | Made from |
 |---|---|---|
 | layout | `LEVEL.gds` | the level's `6_final.gds` (the top's holds the tile's) |
 | abstract | `LEVEL.lef` | `write_abstract_lef`, obstructions widened to the outline |
 | timing at SS, TT, FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `write_timing_model` on extracted wires, propagated clocks |
-| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (SS / TT / FF; tile: clk 211.6 / 164.5 / 137.5 ps, tx_clk 105.2 / 84.4 / 72.6 ps; top: clk 593.7 / 459.0 / 382.1 ps, tx_clk 460.1 / 372.3 / 321.1 ps) |
+| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (SS / TT / FF; tile: clk 211.6 / 164.5 / 137.5 ps, tx_clk 105.2 / 84.4 / 72.6 ps; top: clk 594.4 / 459.6 / 382.6 ps, tx_clk 462.8 / 374.8 / 323.4 ps) |
 | netlist | `LEVEL.v` | the level's `6_final.v` |
 | parasitics | `LEVEL.spef` | the level's `6_final.spef` |
 | constraints, mission mode | `LEVEL_CORNER.sdc` | `write_sdc` of `constraints/LEVEL_func.sdc` |
@@ -136,3 +153,11 @@ reads. Verdicts: `fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`),
 `fec_decoder` SIGNOFF OPEN (open: `levels`). Version 1.0 is therefore not
 signed off. The figures in this README are that build's; the documents after
 `920e5a3` change no design, flow or check file.
+
+**Version 1.1** (configuration read-back) is not released. Its change, its
+sign-off configuration and its build steps are in place, and run top-21 made
+and checked it on the release build of 1.0 (`runs/eco-1.1.rst`), but the
+release build of 1.1, one `make signoff` from a clean checkout at one commit,
+has not been run. `make signoff RELEASE=1.0` still builds and signs off
+version 1.0 from the same Makefile, since the frozen RTL and scripts are
+unchanged and the change lives in `eco/`.
