@@ -4,7 +4,7 @@ Release 1.1 change: configuration read-back (run top-21)
 Run top-21 made the read-back change of release 1.1 on the released top of
 run top-20 trim (``6_final.odb`` of the release 1.0 build, commit
 ``920e5a3``), with the tile of run tile-11 unchanged. It ran from commits
-``98d053e`` to @COMMIT@ of this repository, in a build folder whose tile, tile
+``98d053e`` to `3be6469` of this repository, in a build folder whose tile, tile
 views and released top were those of the release 1.0 build. It is therefore
 not the release build of 1.1, which is one ``make signoff`` from a clean
 checkout and has not been run.

@@ -19,7 +19,7 @@ both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
 Version 1.1 adds configuration read-back to the responses (`doc/interface.rst`,
 section Read-back) as an engineering change on version 1.0's routed top. The
 top's figures below come from that change, run top-21 (stages `readback`,
-`readback_hold` and `readback_trim`, commit @C11@), made on the top of the release build
+`readback_hold` and `readback_trim`, commit `3be6469`), made on the top of the release build
 of version 1.0 (run top-20 trim, commit `920e5a3`). The tile is version
 1.0's (run tile-11 of that build). Run top-21 is not a release build of 1.1:
 that is one `make signoff` from a clean checkout, and it has not been run.
@@ -35,21 +35,21 @@ that is one `make signoff` from a clean checkout, and it has not been run.
 | tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-11 sign-off, `920e5a3` |
 | tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-11 sign-off, `920e5a3` |
 | tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-11 sign-off, `920e5a3` |
-| top setup at SS, func / shift | 0 | +7.0 ps (TNS 0) / +1,376.0 ps (`scan_en` to `tx_data[409]` SE) | top-21 readback_trim sign-off, @C11@ |
-| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-21 readback_trim sign-off, @C11@ |
-| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.0 / +2,001.8 ps, hold +139.9 / +48.4 ps, 3,715 endpoints | top-21 readback_trim, `make measures`, @C11@ |
-| top clock checks | port skew 47.05 ps | clk 35.8 ps, tx_clk 31.2 ps at SS | top-21 readback_trim sign-off, @C11@ |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-21 readback_trim sign-off, @C11@ |
-| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-21 readback_trim, `make measures`, @C11@ |
-| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-21 readback_trim and tile-11, `make measures`, @C11@ |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,459 placed; 111,721 um2 (689.63 x 162.00 um) | top-21 readback_trim sign-off, @C11@ |
-| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-21 readback_trim sign-off, @C11@ |
-| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 290 cells added | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, @C11@ |
-| flat timing across the levels | 0 | func: setup +1.4 ps at SS, hold +15.9 ps at SS, +3.3 ps at FF; shift: setup +731.3 ps at SS, `scan_en` setup +87.5 ps at SS and hold +35.9 ps at FF | `make flat-timing`, top-21 readback_trim, @C11@ |
+| top setup at SS, func / shift | 0 | +7.0 ps (TNS 0) / +1,376.0 ps (`scan_en` to `tx_data[409]` SE) | top-21 readback_trim sign-off, `3be6469` |
+| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-21 readback_trim sign-off, `3be6469` |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.0 / +2,001.8 ps, hold +139.9 / +48.4 ps, 3,715 endpoints | top-21 readback_trim, `make measures`, `3be6469` |
+| top clock checks | port skew 47.05 ps | clk 35.8 ps, tx_clk 31.2 ps at SS | top-21 readback_trim sign-off, `3be6469` |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-21 readback_trim sign-off, `3be6469` |
+| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-21 readback_trim, `make measures`, `3be6469` |
+| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-21 readback_trim and tile-11, `make measures`, `3be6469` |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,459 placed; 111,721 um2 (689.63 x 162.00 um) | top-21 readback_trim sign-off, `3be6469` |
+| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-21 readback_trim sign-off, `3be6469` |
+| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 290 cells added | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, `3be6469` |
+| flat timing across the levels | 0 | func: setup +1.4 ps at SS, hold +15.9 ps at SS, +3.3 ps at FF; shift: setup +731.3 ps at SS, `scan_en` setup +87.5 ps at SS and hold +35.9 ps at FF | `make flat-timing`, top-21 readback_trim, `3be6469` |
 | SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, tile-11 and top-21 readback_trim |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.1 to +27.5 ps, tx_clk -21.4 to -2.0 ps | `make measures`, top-21 readback_trim, @C11@ |
-| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, tile-11 and top-21 readback_trim, @C11@ |
-| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-21 sign-off, @C11@ |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.1 to +27.5 ps, tx_clk -21.4 to -2.0 ps | `make measures`, top-21 readback_trim, `3be6469` |
+| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, tile-11 and top-21 readback_trim, `3be6469` |
+| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-21 sign-off, `3be6469` |
 | mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | top-21 and tile-11 sign-off |
 | coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | top-21 and tile-11 sign-off |
 
@@ -127,7 +127,7 @@ The test command is `make ci` (run by `.ci/run`).
 
 `make views` writes these views for each level into `build/handoff/LEVEL/`.
 The current ones were written from run top-21 readback_trim (version 1.1's
-change on the release build of 1.0) and run tile-11, at commit @C11@. The
+change on the release build of 1.0) and run tile-11, at commit `3be6469`. The
 views are build products and are not committed.
 
 | View | File | Made from |
