@@ -77,5 +77,7 @@ Release 1.1 changes the RTL only through the patches in ``eco/``, so the frozen 
 CI
 --
 
-CI (``.ci/run``, which calls ``make ci``) passed on ``2fdce99`` (the release's documents on top of ``920e5a3``)
-in a fresh clone with an empty HOME in 596 s, and before that on ``9fc1291`` in 937 s beside other runs.
+CI (``.ci/run``, which calls ``make ci``) passed on ``778a930`` in a fresh clone with an empty HOME in
+16 min 45 s, with release 1.1's lock, design, bench, coverage and mutant checks on the patched copy and 26
+cases of ``make check-scripts``. The later commits change only ``signoff/pending``'s text and this file.
+Earlier, it passed on ``2fdce99`` (the release's documents on top of ``920e5a3``) in 596 s.
