@@ -284,8 +284,10 @@ dict for {name tree} $port_trees {
 set isolate [ord::microns_to_dbu $::env(ECO_ISOLATE_UM)]
 set isolate_master [$db findMaster $::env(ECO_ISOLATE_CELL)]
 set isolated 0
-foreach net [lsort -unique $touched] {
-  if {[$block findNet [$net getName]] eq "NULL"} continue
+# by net name: the handles' own text follows memory addresses, which differ from run to run
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
