@@ -44,7 +44,7 @@ that is one `make signoff` from a clean checkout, and it has not been run.
 | both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-21 readback_trim and tile-11, `make measures`, `3be6469` |
 | top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,459 placed; 111,721 um2 (689.63 x 162.00 um) | top-21 readback_trim sign-off, `3be6469` |
 | top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-21 readback_trim sign-off, `3be6469` |
-| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 290 cells added | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, `3be6469` |
+| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 320 cells added (the cones' 159 and a repair budget of 161; 290 until `bacbb35`) | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, `3be6469` |
 | flat timing across the levels | 0 | func: setup +1.4 ps at SS, hold +15.9 ps at SS, +3.3 ps at FF; shift: setup +731.3 ps at SS, `scan_en` setup +87.5 ps at SS and hold +35.9 ps at FF | `make flat-timing`, top-21 readback_trim, `3be6469` |
 | SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, tile-11 and top-21 readback_trim |
 | clock balance, tile flops against top registers | within 30 ps at SS | clk +1.1 to +27.5 ps, tx_clk -21.4 to -2.0 ps | `make measures`, top-21 readback_trim, `3be6469` |
@@ -158,6 +158,9 @@ signed off. The figures in this README are that build's; the documents after
 sign-off configuration and its build steps are in place, and run top-21 made
 and checked it on the release build of 1.0 (`runs/eco-1.1.rst`), but the
 release build of 1.1, one `make signoff` from a clean checkout at one commit,
-has not been run. `make signoff RELEASE=1.0` still builds and signs off
+has not been completed. Its build began at `af142f8`; the first try of the
+change's stages was stopped on a fault of the change script (nets taken in
+the order of their handles' memory addresses) and the run restarted from
+`make eco-source` on `bacbb35` (`runs/release-1.1.rst`). `make signoff RELEASE=1.0` still builds and signs off
 version 1.0 from the same Makefile, since the frozen RTL and scripts are
 unchanged and the change lives in `eco/`.
