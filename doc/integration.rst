@@ -14,7 +14,10 @@ change on version 1.0's routed top (:doc:`plan`, section Release 1.1), and
 its ports, pins, outline, power grid and tile are those of 1.0. The top's
 current figures come from that change, run top-21 (``runs/eco-1.1.rst``),
 made on the top of the release build of version 1.0. The tile's come from
-that build, run tile-11 (``runs/release-1.0.rst``). A row that names another
+that build, run tile-11 (``runs/release-1.0.rst``). The release build of 1.1
+(runs tile-12 and top-22, ``runs/release-1.1.rst``) gave the tile the same
+figures and the top figures within 0.5 ps of run top-21's, with one
+exception: its flat func setup at SS is -1.4 ps (below). A row that names another
 run says so (``runs/README.rst``). A few notes quote earlier runs, which are named
 where they appear. Each figure is given once, with its run, so that a later
 run changes it in one place. Neither level is signed off. The sign-off
@@ -677,7 +680,10 @@ Several figures of the views are estimates. Flat timing of both netlists with
 their parasitics (``make flat-timing``) is the reference for paths across the
 edge of a tile. On run top-21 readback_trim it passes in both modes at SS
 and FF, with a worst setup slack of +1.4 ps at SS (``rst_n`` into tile 0) and
-a worst hold slack of +3.3 ps at FF.
+a worst hold slack of +3.3 ps at FF. On run top-22 readback_trim, the release
+build of 1.1, that path misses by 1.4 ps at SS (-1.4 ps), and FF hold is
++3.2 ps: the path from ``rst_n`` into tile 0 needs margin before 1.1 can be
+released.
 
 * The timing models carry no power. The power figures of this document come
   from sign-off on the bench workload.

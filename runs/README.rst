@@ -391,3 +391,39 @@ and the fix.
      - 0
      - 3,236 (sign-off)
      - ``eco-1.1.rst``
+   * - tile-12
+     - release 1.1 build (``af142f8``); tile's flow and change 2 h 04 min
+     - GDS; whole sign-off OPEN (mutants, ``tool:``), 27 pass, ``record`` within 2% of tile-11 (main figures equal)
+     - +13.0 / 0 sign-off
+     - +19.9 SS / +8.1 FF sign-off
+     - not read
+     - 0
+     - 4,897 (sign-off)
+     - ``release-1.1.rst``
+   * - top-22 trim
+     - release 1.1 build on tile-12 (``af142f8``); top's flow 6,911 s; ``6_final.v`` equal to top-20 trim's
+     - GDS; not signed off in this build (release 1.0's top)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - ``release-1.1.rst``
+   * - top-22a readback
+     - release 1.1 change on top-22 trim (``af142f8``); boundary nets isolated in the order of their Tcl handles
+     - GDS; flat FF hold -7.9 with 71 pins under 3 ps; stopped in its hold stage (72 hold buffers, 300 cells against the goal of 290)
+     - flat +4.8 before the hold stage
+     - flat FF -7.9
+     - not read
+     - 0
+     - not read
+     - ``release-1.1.rst``
+   * - top-22 readback, readback_hold, readback_trim
+     - restart on ``bacbb35``: nets in name order, goal of at most 320 added cells; 55 hold pins, 56 buffers
+     - GDS; whole sign-off OPEN (29 pass; levels open), frozen and goals pass (284 added, 166 swept, 4 resized, 0 moved, 647 nets rerouted); **flat timing fails func setup at SS (-1.4, rst_n into tile 0)**; measures, scan shift, reset simulation and views pass
+     - +7.2 / 0 sign-off; shift +1,376.3; flat **-1.4**
+     - +29.4 SS / +4.5 FF sign-off; flat +16.0 / +3.2
+     - not read
+     - 0
+     - 3,236 (sign-off)
+     - ``release-1.1.rst``

@@ -204,3 +204,15 @@ release 1.0.
 Not run: the tile's own sign-off again (the tile is unchanged, and the
 top's ``levels`` check read run tile-11), ``make mutant-miter`` on this build
 (it reads only the tile), and the release build of 1.1.
+
+The release build
+-----------------
+
+The release build of 1.1 (``release-1.1.rst``, runs top-22) ran the same stages from a clean checkout.
+Its first try showed that the ``readback`` stage did not repeat: it took the boundary nets in the sorted
+order of their Tcl handles, which follows memory addresses, so the isolation nets were numbered and routed
+differently in each run, and flat timing then listed 71 hold pins where run top-21 had 61. Commit
+``bacbb35`` takes them in name order and sets the ``cells_added`` goal to at most 320 (the cones' 159 cells
+and a repair budget of 161). The restarted build added 284 cells (56 hold buffers on 55 pins), passed
+sign-off with only ``levels`` open, and missed flat func setup at SS by 1.4 ps on the path from ``rst_n``
+into tile 0, which run top-21 held by +1.4 ps.

@@ -44,11 +44,14 @@ Open
   eight equivalent (``doc/verification.rst``).
 * ``fec_decoder:levels`` and ``fec_decoder_eco:levels``: the top's level check carries the tile's open
   verdict.
-* Release 1.1 has not been built by one ``make signoff`` from a clean checkout; its figures come from run
-  top-21 on the release build of 1.0.
-* Margins that pass but are slim (run top-21 readback_trim): flat setup of ``rst_n`` into tile 0 +1.4 ps at
-  SS, flat ``scan_en`` setup into the tiles +87.5 ps at SS (the tile's own chain of 1.4 ns and the top's
-  tree share the budget; a built tree in the tile has not been made), FF hold +4.5 ps at the top and +3.3 ps
+* Release 1.1's build (``release-1.1.rst``) ran as one ``make signoff`` in a fresh clone, begun at
+  ``af142f8`` and restarted from the change's stages at ``bacbb35`` after a fix of the change script. Both
+  levels give SIGNOFF OPEN with only the mutant row and ``levels`` open, and every project step passed but
+  flat timing: **func setup at SS misses by 1.4 ps** on the path from ``rst_n`` into tile 0 (run top-22
+  readback_trim; run top-21 kept +1.4 ps). Version 1.1 is not released until a scripted stage gives that
+  path its margin.
+* Margins that pass but are slim (run top-22 readback_trim): flat ``scan_en`` setup into the tiles +87.8 ps at SS (the tile's own chain of 1.4 ns and the top's
+  tree share the budget; a built tree in the tile has not been made), FF hold +4.5 ps at the top and +3.2 ps
   in flat timing.
 * The top's every-gate-open VDD figure is not a bound: the project's analysis reads the workload's VDD drop
   lower than the sign-off command (1.069% against 1.12%).
@@ -72,12 +75,13 @@ Release 1.1 changes the RTL only through the patches in ``eco/``, so the frozen 
      - at most 10,090, measured 10,088 (tile-11)
    * - ``fec_decoder``
      - 689.63 x 162.00
-     - at most 111,725, measured 111,721 (top-20 trim and top-21 readback_trim)
+     - at most 111,725, measured 111,721 (top-20 trim, top-21 and top-22 readback_trim)
 
 CI
 --
 
-CI (``.ci/run``, which calls ``make ci``) passed on ``778a930`` in a fresh clone with an empty HOME in
-16 min 45 s, with release 1.1's lock, design, bench, coverage and mutant checks on the patched copy and 26
-cases of ``make check-scripts``. The later commits change only ``signoff/pending``'s text and this file.
+CI (``.ci/run``, which calls ``make ci``) passed on ``bacbb35`` (the release build's restart commit) in a
+fresh clone with an empty HOME in 15 min 56 s, at low priority beside the release build, with release 1.1's
+lock, design, bench, coverage and mutant checks on the patched copy and every case of ``make check-scripts``.
+The later commits change only documents and records. Before, it passed on ``778a930`` in 16 min 45 s.
 Earlier, it passed on ``2fdce99`` (the release's documents on top of ``920e5a3``) in 596 s.

@@ -18,40 +18,42 @@ both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
 
 Version 1.1 adds configuration read-back to the responses (`doc/interface.rst`,
 section Read-back) as an engineering change on version 1.0's routed top. The
-top's figures below come from that change, run top-21 (stages `readback`,
-`readback_hold` and `readback_trim`, commit `3be6469`), made on the top of the release build
-of version 1.0 (run top-20 trim, commit `920e5a3`). The tile is version
-1.0's (run tile-11 of that build). Run top-21 is not a release build of 1.1:
-that is one `make signoff` from a clean checkout, and it has not been run.
+figures below come from the release build of 1.1 (`runs/release-1.1.rst`): one
+`make signoff` in a fresh clone into an empty build folder, begun at `af142f8`
+(the tile, run tile-12, and release 1.0's top, run top-22 trim) and restarted
+from the change's stages at `bacbb35` (run top-22 `readback`, `readback_hold`
+and `readback_trim`). The tile's figures equal release 1.0's (run tile-11).
+That build has one miss, flat func setup at SS (-1.4 ps), so version 1.1 is
+not released.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| tile setup at SS, func / shift | 0 | +13.0 ps (TNS 0) / +1,183.6 ps | tile-11 sign-off, `920e5a3` |
-| tile hold, SS / FF, both modes | 0 | +19.9 / +8.1 ps | tile-11 sign-off, `920e5a3` |
-| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | tile-11, `make measures`, `920e5a3` |
-| tile IR drop per rail, sign-off workload | 0.4% | VDD 0.272%, VSS 0.259% | tile-11 sign-off, `920e5a3` |
-| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | tile-11, `make measures`, `920e5a3` |
-| tile power | none | 16.69 mW at TT on the tile workload | tile-11 sign-off, `920e5a3` |
-| tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | tile-11 sign-off, `920e5a3` |
-| tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | tile-11 sign-off, `920e5a3` |
-| tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | tile-11 sign-off, `920e5a3` |
-| top setup at SS, func / shift | 0 | +7.0 ps (TNS 0) / +1,376.0 ps (`scan_en` to `tx_data[409]` SE) | top-21 readback_trim sign-off, `3be6469` |
-| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-21 readback_trim sign-off, `3be6469` |
-| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.0 / +2,001.8 ps, hold +139.9 / +48.4 ps, 3,715 endpoints | top-21 readback_trim, `make measures`, `3be6469` |
-| top clock checks | port skew 47.05 ps | clk 35.8 ps, tx_clk 31.2 ps at SS | top-21 readback_trim sign-off, `3be6469` |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-21 readback_trim sign-off, `3be6469` |
-| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-21 readback_trim, `make measures`, `3be6469` |
-| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | top-21 readback_trim and tile-11, `make measures`, `3be6469` |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,459 placed; 111,721 um2 (689.63 x 162.00 um) | top-21 readback_trim sign-off, `3be6469` |
-| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-21 readback_trim sign-off, `3be6469` |
-| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 320 cells added (the cones' 159 and a repair budget of 161; 290 until `bacbb35`) | all kept; 290 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-21 readback_trim sign-off, `3be6469` |
-| flat timing across the levels | 0 | func: setup +1.4 ps at SS, hold +15.9 ps at SS, +3.3 ps at FF; shift: setup +731.3 ps at SS, `scan_en` setup +87.5 ps at SS and hold +35.9 ps at FF | `make flat-timing`, top-21 readback_trim, `3be6469` |
-| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, tile-11 and top-21 readback_trim |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.1 to +27.5 ps, tx_clk -21.4 to -2.0 ps | `make measures`, top-21 readback_trim, `3be6469` |
-| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, tile-11 and top-21 readback_trim, `3be6469` |
-| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-21 sign-off, `3be6469` |
-| mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | top-21 and tile-11 sign-off |
-| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | top-21 and tile-11 sign-off |
+| tile setup at SS, func / shift | 0 | +13.0 ps (TNS 0) / +1,183.6 ps | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile hold, SS / FF, both modes | 0 | +19.9 / +8.1 ps | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | 1.1 build, tile-12, `make measures`, `bacbb35` |
+| tile IR drop per rail, sign-off workload | 0.4% | VDD 0.272%, VSS 0.259% | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | 1.1 build, tile-12, `make measures`, `bacbb35` |
+| tile power | none | 16.69 mW at TT on the tile workload | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | 1.1 build, tile-12 sign-off, `af142f8` |
+| tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | 1.1 build, tile-12 sign-off, `af142f8` |
+| top setup at SS, func / shift | 0 | +7.2 ps (TNS 0) / +1,376.3 ps (`scan_en` to `tx_data[409]` SE) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.1 / +2,001.7 ps, hold +140.0 / +48.5 ps, 3,715 endpoints | top-22 readback_trim, 1.1 build, `make measures`, `bacbb35` |
+| top clock checks | port skew 47.05 ps | 36.9 ps at SS (worst clock) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-22 readback_trim, 1.1 build, `make measures`, `bacbb35` |
+| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | 1.1 build, top-22 readback_trim and tile-12, `make measures`, `bacbb35` |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,453 placed; 111,721 um2 (689.63 x 162.00 um) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 320 cells added (the cones' 159 and a repair budget of 161; 290 until `bacbb35`) | all kept; 284 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| flat timing across the levels | 0 | **func: setup -1.4 ps at SS (miss: `rst_n` into tile 0)**, hold +16.0 ps at SS, +3.2 ps at FF; shift: setup +731.0 ps at SS, `scan_en` setup +87.8 ps at SS and hold +35.6 ps at FF | `make flat-timing`, top-22 readback_trim, 1.1 build, `bacbb35` |
+| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, 1.1 build, tile-12 and top-22 readback_trim, `bacbb35` |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.2 to +27.6 ps, tx_clk -27.7 to -6.8 ps | `make measures`, top-22 readback_trim, 1.1 build, `bacbb35` |
+| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, top-22 readback_trim, 1.1 build, `bacbb35`; tile: release 1.0 build, tile-11 |
+| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
+| mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | 1.1 build: top-22 readback_trim (`bacbb35`) and tile-12 (`af142f8`) sign-off |
+| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | 1.1 build: top-22 readback_trim (`bacbb35`) and tile-12 (`af142f8`) sign-off |
 
 The sign-off figure of IR drop is the command's, on the activity of the
 workload bench at the worst specified error rate, where about a tenth of the
@@ -63,7 +65,7 @@ the workload it reads VDD 1.069% and VSS 1.195% against the command's 1.12%
 and 0.95%, so the top's every-gate-open VDD figure lies under the command's
 workload figure and is not a bound. Scaled by its own ratio of open to
 workload drop, the command's top figures would be VDD 1.14% and VSS 0.98%.
-These figures are the same on run top-21 readback_trim as on release 1.0.
+These figures are the same in the release build of 1.1 as in release 1.0.
 
 ## Status
 
@@ -71,8 +73,9 @@ The design is **not signed off**, and it will not be while a row stands in
 `signoff/pending`. Closed: the specification, model, RTL (version 1.0 frozen
 from `b20bd07`, version 1.1 as the patches in `eco/`), benches, constraints by
 mode, the tile to GDS with every sign-off check but its control mutants, the
-top to GDS with every check of its own in both versions, flat timing, the
-measures, scan shift and reset simulations, the integration notes
+top to GDS with every sign-off check of its own in both versions, flat timing
+of version 1.0 (not of 1.1's release build, below), the measures, scan shift
+and reset simulations, the integration notes
 (`doc/integration.rst`) and CI. Open:
 
 - `fec_tile:mutants:control`: 13 of 20 against a bar of 14. The seven
@@ -83,14 +86,16 @@ measures, scan shift and reset simulations, the integration notes
   beside its bounded check to frame 10 (`doc/verification.rst`).
 - `fec_decoder:levels` and `fec_decoder_eco:levels`: carry the tile's open
   verdict.
-- Release 1.1 has not been built by one `make signoff` from a clean
-  checkout. Its figures come from run top-21, made on the release build of
-  1.0 (`runs/eco-1.1.rst`).
+- **Miss in the release build of 1.1: flat func setup at SS is -1.4 ps**, on
+  the path from `rst_n` into tile 0 (`make flat-timing`, run top-22
+  readback_trim). Run top-21 kept +1.4 ps on it. The change's Vt trim brings
+  tile 0's clock earlier to meet the clock agreement, and this build's routing
+  left 2.8 ps less on the path. An ECO stage that gives the path its margin
+  has not been made, so version 1.1 is not released.
 
-Weaknesses that pass: flat setup of `rst_n` into tile 0 keeps +1.4 ps at SS
-after the change's Vt trim brought tile 0's clock 6.7 ps earlier; the flat
-`scan_en` setup into the tiles keeps +87.5 ps of the shift budget at SS; FF
-hold is +4.5 ps at the top and +3.3 ps in flat timing. The top's
+Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +87.8 ps
+of the shift budget at SS; FF hold is +4.5 ps at the top and +3.2 ps in flat
+timing. The top's
 every-gate-open VDD figure is not a bound (above).
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
@@ -126,8 +131,8 @@ The test command is `make ci` (run by `.ci/run`).
 ## Hand-off views
 
 `make views` writes these views for each level into `build/handoff/LEVEL/`.
-The current ones were written from run top-21 readback_trim (version 1.1's
-change on the release build of 1.0) and run tile-11, at commit `3be6469`. The
+The current ones were written by the release build of 1.1 (run top-22
+readback_trim and run tile-12, commit `bacbb35`). The
 views are build products and are not committed.
 
 | View | File | Made from |
@@ -135,7 +140,7 @@ views are build products and are not committed.
 | layout | `LEVEL.gds` | the level's `6_final.gds` (the top's holds the tile's) |
 | abstract | `LEVEL.lef` | `write_abstract_lef`, obstructions widened to the outline |
 | timing at SS, TT, FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `write_timing_model` on extracted wires, propagated clocks |
-| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (SS / TT / FF; tile: clk 211.6 / 164.5 / 137.5 ps, tx_clk 105.2 / 84.4 / 72.6 ps; top: clk 594.4 / 459.6 / 382.6 ps, tx_clk 462.8 / 374.8 / 323.4 ps) |
+| clock insertion at SS, TT, FF | `LEVEL_CORNER.latency` | mean arrival over the level's registers (SS / TT / FF; tile: clk 211.6 / 164.5 / 137.5 ps, tx_clk 105.2 / 84.4 / 72.6 ps; top: clk 594.4 / 459.5 / 382.5 ps, tx_clk 462.8 / 374.8 / 323.4 ps) |
 | netlist | `LEVEL.v` | the level's `6_final.v` |
 | parasitics | `LEVEL.spef` | the level's `6_final.spef` |
 | constraints, mission mode | `LEVEL_CORNER.sdc` | `write_sdc` of `constraints/LEVEL_func.sdc` |
@@ -151,16 +156,17 @@ top's flow and the top's checks began; the steps change only the top's flow
 constraints, `runs/signoff.csv` and records, and no file that the tile's flow
 reads. Verdicts: `fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`),
 `fec_decoder` SIGNOFF OPEN (open: `levels`). Version 1.0 is therefore not
-signed off. The figures in this README are that build's; the documents after
-`920e5a3` change no design, flow or check file.
+signed off. Its figures are in `runs/release-1.0.rst`; this README's figures are the
+release build of 1.1's.
 
-**Version 1.1** (configuration read-back) is not released. Its change, its
-sign-off configuration and its build steps are in place, and run top-21 made
-and checked it on the release build of 1.0 (`runs/eco-1.1.rst`), but the
-release build of 1.1, one `make signoff` from a clean checkout at one commit,
-has not been completed. Its build began at `af142f8`; the first try of the
-change's stages was stopped on a fault of the change script (nets taken in
-the order of their handles' memory addresses) and the run restarted from
-`make eco-source` on `bacbb35` (`runs/release-1.1.rst`). `make signoff RELEASE=1.0` still builds and signs off
+**Version 1.1** (configuration read-back) is not released. Its release
+build ran (`runs/release-1.1.rst`): one `make signoff` in a fresh clone into
+an empty build folder, begun at `af142f8`; the first try of the change's
+stages was stopped on a fault of the change script (nets taken in the order of
+their handles' memory addresses, so that each run routed differently), and the
+run restarted from `make eco-source` on `bacbb35`, 6 h 36 min in all. Verdicts:
+`fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`), `fec_decoder_eco`
+SIGNOFF OPEN (open: `levels`); every project step passed but flat timing,
+which misses func setup at SS by 1.4 ps. No `v1.1` tag is set. `make signoff RELEASE=1.0` still builds and signs off
 version 1.0 from the same Makefile, since the frozen RTL and scripts are
 unchanged and the change lives in `eco/`.
