@@ -133,7 +133,7 @@ ifeq ($(RELEASE),1.0)
 TOP_RELEASE_RESULTS = $(TOP_TRIM_RESULTS)
 TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder
 else
-TOP_RELEASE_RESULTS = $(TOP_READBACK_TRIM_RESULTS)
+TOP_RELEASE_RESULTS = $(TOP_READBACK_SETUP_RESULTS)
 TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder_eco
 endif
 
@@ -229,7 +229,7 @@ FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
 FLAT_TIMING_LOGS = $(BUILD)/flat_timing
 
 flat-timing:
-	mkdir -p $(FLAT_TIMING_LOGS) $(FLAT_BOUNDARY_DIR)
+	mkdir -p $(FLAT_TIMING_LOGS) $(FLAT_BOUNDARY_DIR) $(FLAT_SETUP_DIR)
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
@@ -237,6 +237,7 @@ flat-timing:
 	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	      TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
 	      $(if $(FLAT_BOUNDARY_DIR),FLAT_BOUNDARY_LIST=$(FLAT_BOUNDARY_DIR)/$${mode}_$${corner}.txt FLAT_BOUNDARY_MARGIN=3) \
+	      $(if $(FLAT_SETUP_DIR),FLAT_SETUP_LIST=$(FLAT_SETUP_DIR)/$${mode}_$${corner}.setup FLAT_SETUP_MARGIN=$(FLAT_SETUP_MARGIN)) \
 	      sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -q "^PASS flat_timing $$mode $$corner" $$log || failed=1; \
 	    grep -E "^(PASS|FAIL) flat_timing|^clock |^boundary |^reference |^scan_en " $$log || echo "FAIL flat_timing $$mode $$corner: no verdict in $$log"; \

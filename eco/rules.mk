@@ -106,3 +106,30 @@ top-readback-trim:
 	test -f $(TOP_READBACK_TRIM_RESULTS)/6_1_fill.odb
 	cp $(TOP_READBACK_HOLD_RESULTS)/6_final.sdc $(TOP_READBACK_TRIM_RESULTS)/6_final.sdc
 	$(TOP_READBACK_TRIM_ORFS) do-6_report do-gds
+
+# Setup across the tiles' edges after the trim, in the variant whose 6_final files are release 1.1's sign-off
+# database: flat timing of the trimmed top lists the tile pins under 10 ps of setup, and
+# flow/fec_decoder/readback_setup.tcl gives the top's cells of their paths faster Vt flavours. The trim moved
+# tile 0's clock 6.6 ps earlier in the release build, and flat setup from rst_n into tile 0 then missed by
+# 1.4 ps (run top-22). The flat runs may fail on those paths, which is what the stage is for; each must still
+# write its list.
+TOP_READBACK_SETUP_RESULTS = $(TOP_WORK)/results/asap7/fec_decoder/readback_setup
+TOP_READBACK_SETUP_ORFS = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=readback_setup,$(TOP_ORFS))
+READBACK_SETUP_LISTS = $(CURDIR)/$(BUILD)/flat_timing/readback_setup_lists
+
+.PHONY: top-readback-setup
+
+top-readback-setup:
+	rm -rf $(READBACK_SETUP_LISTS) $(TOP_READBACK_SETUP_RESULTS)/6_1_fill.odb $(TOP_READBACK_SETUP_RESULTS)/6_final.odb
+	-$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_READBACK_TRIM_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_READBACK_TRIM_RESULTS)/6_final.spef \
+	  FLAT_TIMING_LOGS=$(BUILD)/flat_timing/readback_trim FLAT_SETUP_DIR=$(READBACK_SETUP_LISTS) FLAT_SETUP_MARGIN=10
+	for list in func_SS func_FF shift_SS shift_FF; do \
+	  test -f $(READBACK_SETUP_LISTS)/$$list.setup || { echo "no flat setup list $(READBACK_SETUP_LISTS)/$$list.setup"; exit 1; }; \
+	done
+	$(TOP_READBACK_SETUP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fec_decoder/readback_setup.tcl RUN_LOG_NAME_STEM=5_11_readback_setup \
+	  ECO_SOURCE=$(TOP_READBACK_TRIM_RESULTS) ECO_FLAT_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_PIN_HOLD=20 \
+	  ECO_FLAT_SETUP_LISTS='$(READBACK_SETUP_LISTS)/*.setup' \
+	  ECO_SIGNOFF_SDC=$(ECO_SRC)/$(TOP_READBACK_TRIM_SIGNOFF)/timing/func/SS/effective.sdc
+	test -f $(TOP_READBACK_SETUP_RESULTS)/6_1_fill.odb
+	cp $(TOP_READBACK_TRIM_RESULTS)/6_final.sdc $(TOP_READBACK_SETUP_RESULTS)/6_final.sdc
+	$(TOP_READBACK_SETUP_ORFS) do-6_report do-gds

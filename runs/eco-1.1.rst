@@ -216,3 +216,38 @@ differently in each run, and flat timing then listed 71 hold pins where run top-
 and a repair budget of 161). The restarted build added 284 cells (56 hold buffers on 55 pins), passed
 sign-off with only ``levels`` open, and missed flat func setup at SS by 1.4 ps on the path from ``rst_n``
 into tile 0, which run top-21 held by +1.4 ps.
+
+Stage ``readback_setup``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trim's clock agreement brings tile 0's clock earlier (its flops from +32.3 to +25.7 ps after the top's
+registers in the trim's own timing), and every path into tile 0 loses that much. The top's own timing on the
+tile's views kept +17.8 ps at tile 0's ``rst_n`` pin; flat timing of both netlists read -1.4 ps on the
+release build's first complete run. The views give the tile's reset arc less delay than the flat netlist
+reads, so the top's own timing cannot find this path.
+
+Stage ``readback_setup`` (``make top-readback-setup``) therefore runs flat timing on the trimmed top first.
+``scripts/flat_timing.tcl`` lists each tile pin that a setup path under 10 ps crosses
+(``FLAT_SETUP_LIST``), and ``flow/fec_decoder/readback_setup.tcl`` gives the top's cells of that pin's worst
+path faster Vt flavours, nearest the pin first, until the pin's setup in the top's own timing has risen by
+the flat deficit. A swap is undone if the top's worst hold falls below 5 ps (or below where it was) or the
+pin's own hold below 20 ps, since flat timing read that pin's hold at FF 9.4 ps lower than the views
+(91.6 against 101.0 ps). A flavour swap keeps the footprint and the pins, so no wire moves; only the database, the extracted
+files and the GDS are written again. The stage stops if a listed pin would still miss flat setup; a pin
+left under the 10 ps margin is reported.
+
+On a copy of the release build's databases (run top-23, the stage at the commit that adds it), the list
+held one pin, and the only cell of the path that was not SLVT already was release 1.0's delay buffer
+``flat_hold_11313390`` (the reset spine's five buffers are SLVT)::
+
+    readback_setup: 1 tile pins under 10 ps of flat setup at SS
+    readback_setup: flat_hold_11313390 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_L, setup at g_lane[0].u_tile/rst_n +7.1 ps
+    readback_setup: flat_hold_11313390 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, setup at g_lane[0].u_tile/rst_n +11.2 ps
+    readback_setup: g_lane[0].u_tile/rst_n setup 17.8 -> 29.0 ps here, +11.2 ps against a flat deficit of 11.4 ps (flat 9.8 ps expected), hold 97.6 ps
+    readback_setup: after setup 7.19 ps, hold 4.47 ps
+
+Flat timing of the result then passed in both modes: func setup +10.8 ps at SS (the worst path is now
+another one), hold +16.0 ps at SS and +3.2 ps at FF; shift setup +731.0 ps at SS, ``scan_en`` setup
++87.8 ps at SS and hold +35.6 ps at FF. Tile 0's ``rst_n`` keeps +91.6 ps of flat hold at FF before the
+swap; its hold in the top's own timing fell from 101.0 to 97.6 ps. The buffer is the fifth resized cell of
+the change; its placement is unchanged, so the ``[frozen]`` table needs no entry for it.

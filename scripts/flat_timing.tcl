@@ -313,6 +313,56 @@ if {[info exists ::env(FLAT_BOUNDARY_LIST)]} {
   puts "boundary list: $crossings hold paths under $margin ps in $::env(FLAT_BOUNDARY_LIST)"
 }
 
+# Setup paths across a tile's edge under FLAT_SETUP_MARGIN at this corner, one line for each tile pin that
+# such a path crosses, with the worst slack through it, for the top's setup change
+# (flow/fec_decoder/readback_setup.tcl), which speeds the top's cells beside that pin.
+if {[info exists ::env(FLAT_SETUP_LIST)]} {
+  set margin $::env(FLAT_SETUP_MARGIN)
+  set crossed [dict create]
+  foreach path_end [find_timing_paths -through [concat $tile_inputs $tile_outputs] -path_delay max -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set points [lmap point [get_property $path_end points] {get_property $point pin}]
+    set names [lmap pin $points {get_full_name $pin}]
+    set slack [get_property $path_end slack]
+    set found 0
+    for {set i 1} {$i < [llength $names]} {incr i} {
+      set before [tile_of [lindex $names [expr {$i - 1}]]]
+      set after [tile_of [lindex $names $i]]
+      if {$before eq $after} continue
+      # the tile pin on the top's net at the crossing
+      if {$after ne ""} {
+        lassign [list into $after [lindex $points [expr {$i - 1}]]] direction tile top_pin
+      } else {
+        lassign [list out $before [lindex $points $i]] direction tile top_pin
+      }
+      set tile_pins {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects $top_pin]] {
+        if {[string first "$tile/" [get_full_name $pin]] == 0} {
+          lappend tile_pins [get_full_name $pin]
+        }
+      }
+      if {[llength $tile_pins] != 1} {
+        finish FAIL "[llength $tile_pins] pins of $tile on the top net of [get_full_name $top_pin], on the setup path to [get_full_name [get_property $path_end endpoint]]"
+      }
+      set key [list $direction [lindex $tile_pins 0]]
+      incr found
+      if {![dict exists $crossed $key] || $slack < [dict get $crossed $key]} {
+        dict set crossed $key $slack
+      }
+    }
+    if {!$found} {
+      finish FAIL "no tile edge found on the setup path to [get_full_name [get_property $path_end endpoint]]"
+    }
+  }
+  set list [open $::env(FLAT_SETUP_LIST) w]
+  foreach key [lsort [dict keys $crossed]] {
+    lassign $key direction pin
+    puts $list [format "%s %s %.1f %s %s" $direction $pin [dict get $crossed $key] $mode $corner]
+  }
+  close $list
+  puts "setup list: [dict size $crossed] tile pins under $margin ps of setup in $::env(FLAT_SETUP_LIST)"
+}
+
 # Scan enable is free in shift mode, and its tree reaches every scan flop and clock-gate test enable of both
 # levels. Its worst slack is reported on its own, and the mode fails if it reaches no tile flop.
 if {$mode eq "shift"} {

@@ -81,7 +81,8 @@ began=$(date +%s)
   if [ "$release" = 1.1 ]; then
     step eco_source mk eco-source && step eco_synth mk eco-synth && step top_eco mk top-readback TILE_PLACED="$tile_odb" &&
       step top_eco_hold mk top-readback-hold TILE_PLACED="$tile_odb" &&
-      step top_eco_trim mk top-readback-trim TILE_PLACED="$tile_odb"
+      step top_eco_trim mk top-readback-trim TILE_PLACED="$tile_odb" &&
+      step top_eco_setup mk top-readback-setup TILE_PLACED="$tile_odb"
   fi
 } &
 {
@@ -107,7 +108,7 @@ wait
 ended=$(date +%s)
 expected="top_flow tile_signoff mutant_miter xsim top_signoff measures ir_maps scan_sim flat_timing views"
 if [ "$release" = 1.1 ]; then
-  expected="$expected eco_source eco_synth top_eco top_eco_hold top_eco_trim"
+  expected="$expected eco_source eco_synth top_eco top_eco_hold top_eco_trim top_eco_setup"
 fi
 failed=0
 for name in $expected; do

@@ -9,7 +9,7 @@ work = "build/fec_decoder"
 tile_work = "build/fec_tile"
 eco_work = "build/eco/fec_decoder"
 # the change's last stage, whose 6_final files are release 1.1's sign-off database
-variant = "readback_trim"
+variant = "readback_setup"
 
 [files]
 synth = "$eco_work/results/asap7/fec_decoder/base/1_2_yosys.v"

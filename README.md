@@ -118,7 +118,7 @@ The test command is `make ci` (run by `.ci/run`).
 | `make signoff RELEASE=1.0` | the same for version 1.0, without the change; the checks after the flow then read 1.0's top |
 | `make tile-eco`, `make top-trim` | each level's flow to its version 1.0 sign-off database |
 | `make eco-source`, `make eco-synth` | the repository copy with the patches of `eco/` applied and the top's cases regenerated; its synthesis |
-| `make top-readback`, `make top-readback-hold`, `make top-readback-trim` | release 1.1's change on 1.0's routed top, in three stages (`runs/eco-1.1.rst`) |
+| `make top-readback`, `make top-readback-hold`, `make top-readback-trim`, `make top-readback-setup` | release 1.1's change on 1.0's routed top, in four stages (`runs/eco-1.1.rst`) |
 | `make flat-timing`, `make measures` | flat timing across both levels; the targets that the sign-off command does not measure, `scan_en` at the shift period and the every-gate-open bound |
 | `make scan-sim`, `make xsim` | the scan shift simulation through every chain; the four-state reset simulation |
 | `make mutant-miter` | the tile's survivors against the unmutated tile, to frame 10 after reset (bounded) and by induction (proof) |
