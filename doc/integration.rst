@@ -11,14 +11,11 @@ clocking and budgets in :doc:`plan`.
 Version 1.1 returns the frame length and the thresholds in every read
 response (:doc:`interface`, section Read-back). It was made as an engineering
 change on version 1.0's routed top (:doc:`plan`, section Release 1.1), and
-its ports, pins, outline, power grid and tile are those of 1.0. The top's
-current figures come from that change, run top-21 (``runs/eco-1.1.rst``),
-made on the top of the release build of version 1.0. The tile's come from
-that build, run tile-11 (``runs/release-1.0.rst``). The release build of 1.1
-(runs tile-12 and top-22, ``runs/release-1.1.rst``) gave the tile the same
-figures and the top figures within 0.5 ps of run top-21's, with one
-exception: its flat func setup at SS is -1.4 ps (below). A row that names another
-run says so (``runs/README.rst``). A few notes quote earlier runs, which are named
+its ports, pins, outline, power grid and tile are those of 1.0. The figures
+of both levels come from the release build of 1.1 (``runs/release-1.1.rst``),
+run tile-12 for the tile and run top-22 ``readback_setup``, the change's last
+stage, for the top. Run tile-12 gave the same figures as run tile-11 of
+release 1.0. A row that names another run says so (``runs/README.rst``). A few notes quote earlier runs, which are named
 where they appear. Each figure is given once, with its run, so that a later
 run changes it in one place. Neither level is signed off. The sign-off
 command gives SIGNOFF OPEN at both, for the reasons listed under
@@ -235,64 +232,64 @@ and it lies inside the budgets of the block.
      - Run
    * - ``fec_decoder`` ``clk``
      - sign-off mean
-     - 612.3
-     - 470.6
+     - 612.2
+     - 470.5
      - 390.0
-     - top-21 readback_trim
+     - top-22 readback_setup
    * - ``fec_decoder`` ``clk``
      - spread of the port registers
      - 35.8
-     - 35.5
+     - 35.6
      - 36.3
-     - top-21 readback_trim
+     - top-22 readback_setup
    * - ``fec_decoder`` ``tx_clk``
      - sign-off mean
-     - 493.9
+     - 493.8
      - 392.1
      - 334.3
-     - top-21 readback_trim
+     - top-22 readback_setup
    * - ``fec_decoder`` ``tx_clk``
      - spread of the port registers
      - 31.2
      - 23.8
      - 19.5
-     - top-21 readback_trim
+     - top-22 readback_setup
    * - ``fec_decoder`` ``clk``
      - view mean (``.latency``)
      - 594.4
-     - 459.6
-     - 382.6
-     - top-21 readback_trim views
+     - 459.5
+     - 382.5
+     - top-22 readback_setup views
    * - ``fec_decoder`` ``tx_clk``
      - view mean (``.latency``)
      - 462.8
      - 374.8
      - 323.4
-     - top-21 readback_trim views
+     - top-22 readback_setup views
    * - ``fec_tile`` ``clk``
      - view mean (``.latency``)
      - 211.6
      - 164.5
      - 137.5
-     - tile-11 views
+     - tile-12 views
    * - ``fec_tile`` ``tx_clk``
      - view mean (``.latency``)
      - 105.2
      - 84.4
      - 72.6
-     - tile-11 views
+     - tile-12 views
    * - ``fec_tile`` ``clk``
      - sign-off mean
      - 247.3
      - 184.1
      - 149.8
-     - tile-11
+     - tile-12
    * - ``fec_tile`` ``tx_clk``
      - sign-off mean
      - 129.5
      - 98.3
      - 81.3
-     - tile-11
+     - tile-12
 
 Port budgets
 ------------
@@ -339,23 +336,23 @@ Sign-off drives each input with a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 4 fF. The hand-off views leave the driver out, and the driver of
 the chip is timed at the chip.
 
-.. list-table:: Worst slack against these budgets (run top-21 readback_trim, sign-off)
+.. list-table:: Worst slack against these budgets (run top-22 readback_setup, sign-off)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - setup, ``func``, SS
-     - +7.0 ps
+     - +7.2 ps
      - ``tx_rst_n`` into the transmit valid register of lane 0
    * - output setup, ``func``, SS
-     - +172.8 ps
+     - +176.2 ps
      - tile 7 to ``tx_out_data[369]``
    * - hold, ``func`` and ``shift``, FF
      - +4.5 ps
      - between two registers of the control unit inside the top, on a scan path
    * - setup, ``shift``, SS
-     - +1,376.0 ps
+     - +1,376.3 ps
      - ``scan_en`` to the SE pin of ``tx_data[409]``
 
 Resets
@@ -434,7 +431,7 @@ flops and one ``tx_clk`` chain of 513. The scan shift simulation
 period and checks that each bit leaves after the length of its chain,
 inverted where the chain has odd parity. The parity of each chain is traced
 from the netlist and is not recorded in the repository. The simulation passes
-on the tile of run tile-11 and on the top of run top-21 readback_trim, where
+on the tile of run tile-12 and on the top of run top-22 readback_setup, where
 it finds 22,819 scan flops on 20 chains, as on release 1.0, since the change
 adds no flop. No chain ends on a flop that takes its data
 from a port.
@@ -458,7 +455,7 @@ alone, and no mode covers a scan enable that switches at the mission period.
 
 In the tile, the tree of ``scan_en`` is a chain of buffers that reaches the
 far SE pins about 1.4 ns after the pin at SS, with one hold buffer at the pin.
-On run tile-11 its own slack (``make measures``) is +1,187.7 ps for setup and
+On run tile-12 its own slack (``make measures``) is +1,187.7 ps for setup and
 +78.6 ps for hold at SS, and +24.1 ps for hold at FF, over 2,413 endpoints
 (``runs/fec_tile_scan_enable.rst``).
 
@@ -466,11 +463,11 @@ In the top, the flow builds the tree itself after global placement
 (``flow/fec_decoder/scan_enable_tree.tcl``): 156 leaf buffers of at most 24
 sinks each, under 20 spine buffers that chain outwards from the pin, so that
 at most 13 buffers stand between the pin and an SE pin or a tile's
-``scan_en``. On run top-21 readback_trim its own slack is +1,375.0 ps for
-setup and +139.9 ps for hold at SS, and +2,001.8 ps and +48.4 ps at FF, over
+``scan_en``. On run top-22 readback_setup its own slack is +1,375.1 ps for
+setup and +140.0 ps for hold at SS, and +2,001.7 ps and +48.5 ps at FF, over
 3,715 endpoints. Flat timing across both levels, where the enable runs
-through the top's tree and then the tile's chain, reads +87.5 ps of setup at
-SS over 23,019 endpoints, 19,304 of them in tiles, and +35.9 ps of hold at FF
+through the top's tree and then the tile's chain, reads +87.8 ps of setup at
+SS over 23,019 endpoints, 19,304 of them in tiles, and +35.6 ps of hold at FF
 (``runs/fec_decoder_scan_enable.rst``). The 2000 ps budget outside the block
 therefore leaves under 100 ps to spare inside it.
 
@@ -547,50 +544,50 @@ the limit and is not budgeted here.
      - 0.4%
      - 0.272% (1.91 mV)
      - 0.259% (1.81 mV)
-     - tile-11 sign-off
+     - tile-12 sign-off
    * - ``fec_tile`` drop, every clock gate open
      - 0.4%
      - 0.274% (1.92 mV)
      - 0.268% (1.88 mV)
-     - tile-11, ``make measures``
+     - tile-12, ``make measures``
    * - ``fec_decoder`` drop
      - 2.0%
      - 1.12% (7.85 mV)
      - 0.95% (6.66 mV)
-     - top-21 readback_trim sign-off
+     - top-22 readback_setup sign-off
    * - ``fec_decoder`` drop, every clock gate open (the project's analysis,
        which reads VDD 1.069% and VSS 1.195% on the workload)
      - 2.0%
      - 1.083% (7.58 mV)
      - 1.224% (8.57 mV)
-     - top-21 readback_trim, ``make measures``
+     - top-22 readback_setup, ``make measures``
    * - both levels at 1.25 times, every clock gate open (the top's drop at
        the worst tile's pins plus the tile's own)
      - 3%
      - 1.552%
      - 1.589%
-     - top-21 readback_trim and tile-11, ``make measures``
+     - top-22 readback_setup and tile-12, ``make measures``
    * - ``fec_tile`` power (bench run ``tile_workload``)
      - none
      - 16.69 mW
      -
-     - tile-11 sign-off
+     - tile-12 sign-off
    * - ``fec_tile`` power, every clock gate open
      - none
      - 17.5 mW
      -
-     - tile-11, ``make measures``
+     - tile-12, ``make measures``
    * - ``fec_decoder`` power, with each tile at the tile figure (bench run
        ``workload``)
      - none
      - 155.3 mW
      -
-     - top-21 readback_trim sign-off
+     - top-22 readback_setup sign-off
    * - ``fec_decoder`` power, every clock gate open
      - none
      - 161.1 mW
      -
-     - top-21 readback_trim, ``make measures``
+     - top-22 readback_setup, ``make measures``
 
 The chip must supply each bump of the map at its site. The specification's
 design point is 1.25 times the decoder power in the table. The workload
@@ -609,9 +606,9 @@ Hand-off views
 folder for each level, from the sign-off database of each level. That is the
 engineering-change variant of the tile (``make tile-eco``) and, for release
 1.1, the last stage of the read-back change on the top
-(``make top-readback-trim``; ``make top-trim`` for 1.0). It is the last step
-of ``make signoff``. The current views (runs tile-11 and top-21
-readback_trim) were written in one ``make views``. ``build/`` is
+(``make top-readback-setup``; ``make top-trim`` for 1.0). It is the last step
+of ``make signoff``. The current views (runs tile-12 and top-22
+readback_setup) were written in one ``make views``. ``build/`` is
 not committed, and the views themselves are not in the repository.
 
 ``flow/common/views.tcl`` writes each corner in a separate session, because
@@ -678,12 +675,13 @@ Estimates
 
 Several figures of the views are estimates. Flat timing of both netlists with
 their parasitics (``make flat-timing``) is the reference for paths across the
-edge of a tile. On run top-21 readback_trim it passes in both modes at SS
-and FF, with a worst setup slack of +1.4 ps at SS (``rst_n`` into tile 0) and
-a worst hold slack of +3.3 ps at FF. On run top-22 readback_trim, the release
-build of 1.1, that path misses by 1.4 ps at SS (-1.4 ps), and FF hold is
-+3.2 ps: the path from ``rst_n`` into tile 0 needs margin before 1.1 can be
-released.
+edge of a tile. On run top-22 readback_setup it passes in both modes at SS
+and FF, with a worst setup slack of +10.8 ps at SS and a worst hold slack of
++3.2 ps at FF. The path from ``rst_n`` into tile 0 missed by 1.4 ps at SS
+before the change's last stage, where timing on the tile's views read +17.8
+ps (see the derates below). That stage runs flat timing and speeds the
+top's cells on each path across a tile's edge with less than 10 ps
+(``runs/eco-1.1.rst``).
 
 * The timing models carry no power. The power figures of this document come
   from sign-off on the bench workload.
@@ -708,7 +706,7 @@ released.
 
 Sign-off traces the metal and vias of the layout to the pins of the cells,
 because the kit has no device deck for LVS. The 258 rules of the DRC deck
-leave no judged marker on run top-21 readback_trim. The antenna check is not
+leave no judged marker on run top-22 readback_setup. The antenna check is not
 applicable, because the kit gives no antenna rules, and the antenna data of
 the abstract has not been checked. The fault check of the sign-off command is
 not applicable either, and the hand-off carries no fault list and no test
@@ -735,8 +733,9 @@ Open items
        second analysis takes each clock gate as an enable and ran on all
        eight survivors of the tile (29, 91, 92, 101, 104, 105, 106 and 108).
        Each of its yosys-abc ``pdr`` runs was stopped without a verdict by
-       the CPU limit of 13 s that is fixed inside the command (at frame 2 in
-       the run of 2026-12-23 with signoff 1.6d), and each mutant stays a
+       the CPU limit of 13 s that is fixed inside the command (at frame 2 to
+       4 in each run from 2026-12-23 to 2026-12-25 with signoff 1.6d), and
+       each mutant stays a
        survivor. The stand-in, ``make mutant-miter``, proves all eight
        survivors equivalent to the unmutated tile by induction over one clock
        edge, on an invariant of reachable states that it proves inductive in
@@ -745,7 +744,7 @@ Open items
        Mutants.
    * - ``fec_decoder:levels``, ``fec_decoder_eco:levels``
      - The top's level check, in release 1.0's configuration and in release
-       1.1's, carries the whole sign-off run of the tile (tile-11), and that
+       1.1's, carries the whole sign-off run of the tile (tile-12), and that
        run is open on its control mutants.
 
 None of the rows concerns the layout, the timing or the views. By the proof
@@ -756,6 +755,6 @@ The following have not been run or are not recorded, as stated in the
 sections above:
 
 * a built ``scan_en`` tree inside the tile: the tile's chain and the top's
-  tree leave +89.6 ps of the shift budget in flat timing (see `Scan`_)
+  tree leave +87.8 ps of the shift budget in flat timing (see `Scan`_)
 * any placement of the block in an orientation other than R0
 * the drop in the package and the bumps

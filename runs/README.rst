@@ -427,3 +427,21 @@ and the fix.
      - 0
      - 3,236 (sign-off)
      - ``release-1.1.rst``
+   * - top-23 readback_setup
+     - stage ``readback_setup`` on a copy of top-22 readback_trim's databases (``38e8358``, its script then differing by one comment); tile 0's ``rst_n`` delay buffer RVT to SLVT
+     - GDS (Vt swap, no routing); flat timing passes both modes; sign-off of slack, frozen and record passes (5 resized), goals not judged without the bench and size checks
+     - +7.2 / 0 sign-off; flat +10.8
+     - +4.5 FF sign-off; flat +16.0 SS / +3.2 FF
+     - not read
+     - no routing
+     - not read
+     - ``eco-1.1.rst``
+   * - top-22 readback_setup
+     - second restart on ``38e8358``: stage ``readback_setup`` on top-22 readback_trim, tile 0's ``rst_n`` delay buffer RVT to SLVT; release 1.1
+     - GDS; whole sign-off OPEN (29 pass; levels open), frozen and goals pass (284 added, 166 swept, 5 resized, 0 moved, 647 nets rerouted); flat timing, measures, scan shift, reset simulation and views pass
+     - +7.2 / 0 sign-off; shift +1,376.3; flat +10.8
+     - +29.4 SS / +4.5 FF sign-off; flat +16.0 / +3.2
+     - not read
+     - no routing
+     - 3,236 (sign-off)
+     - ``release-1.1.rst``

@@ -1,5 +1,5 @@
 Release 1.1 change: configuration read-back (run top-21)
-=======================================================
+========================================================
 
 Run top-21 made the read-back change of release 1.1 on the released top of
 run top-20 trim (``6_final.odb`` of the release 1.0 build, commit
@@ -131,7 +131,8 @@ Before and after
 
 Sign-off figures are the command's (signoff 1.6d) on release 1.0 (run
 top-20 trim, from the release build) and on the last stage of the change
-(run top-21 readback_trim, from the patched copy, with ``--record``). Flat
+(run top-21 readback_trim, from the patched copy, with ``--record``), and on
+release 1.1's build (run top-22 readback_setup, ``release-1.1.rst``). Flat
 timing and the measures are the project's scripts on the same databases.
 
 .. list-table::
@@ -140,60 +141,78 @@ timing and the measures are the project's scripts on the same databases.
    * - Figure
      - Release 1.0 (top-20 trim)
      - Release 1.1 change (top-21 readback_trim)
+     - Release 1.1 build (top-22 readback_setup)
    * - cells added / resized / moved / removed
      - 
      - 290 / 4 (Vt, trim) / 0 / 166 (swept)
+     - 284 / 5 (4 Vt, trim; 1 Vt, setup) / 0 / 166 (swept)
    * - nets rerouted
      - 
+     - 647
      - 647
    * - placed cells, cell area
      - 25,335, 3,224.7 um2
      - 25,459, 3,236.1 um2
+     - 25,453, 3,235.7 um2
    * - south strip utilization under tiles 2 and 3
      - 16.6%, 24.7%
+     - 16.7%, 24.9% (after stage ``readback``)
      - 16.7%, 24.9% (after stage ``readback``)
    * - setup, func, SS / FF
      - +9.5 / +140.2 ps
      - +7.0 / +138.0 ps
+     - +7.2 / +138.1 ps
    * - hold, func, SS / FF
      - +29.4 / +5.3 ps
+     - +29.4 / +4.5 ps
      - +29.4 / +4.5 ps
    * - setup, shift, SS / FF
      - +1,378.0 / +2,018.8 ps
      - +1,376.0 / +2,017.6 ps
+     - +1,376.3 / +2,017.6 ps
    * - hold, shift, SS / FF
      - +29.4 / +5.3 ps
+     - +29.4 / +4.5 ps
      - +29.4 / +4.5 ps
    * - flat timing, func: setup SS, hold SS / FF
      - +9.6, +12.8 / +1.3 ps
      - +1.4, +15.9 / +3.3 ps
+     - +10.8, +16.0 / +3.2 ps
    * - flat timing, shift: ``scan_en`` setup SS, hold FF
      - +89.6, +35.8 ps
      - +87.5, +35.9 ps
+     - +87.8, +35.6 ps
    * - power at TT, workload
+     - 155.3 mW
      - 155.3 mW
      - 155.3 mW
    * - IR drop, VDD / VSS (sign-off)
      - 1.12% / 0.95%
      - 1.12% / 0.95%
+     - 1.12% / 0.95%
    * - IR drop, every clock gate open, VDD / VSS
+     - 1.083% / 1.224%
      - 1.083% / 1.224%
      - 1.083% / 1.224%
    * - clock agreement, clk / tx_clk
      - -1.4 to +28.2 / -23.8 to -3.5 ps
      - +1.1 to +27.5 / -21.4 to -2.0 ps
+     - +1.2 to +27.6 / -27.7 to -6.8 ps
    * - top view insertion, clk / tx_clk at SS
      - 593.7 / 460.1 ps
      - 594.4 / 462.8 ps
+     - 594.4 / 462.8 ps
    * - router violations, DRC markers, LVS
+     - 0, 0, passes
      - 0, 0, passes
      - 0, 0, passes
 
 Flat setup of ``rst_n`` into tile 0 falls from +7.5 ps after the hold stage to
 +1.4 ps after the trim, because the trim brings tile 0's clock 6.7 ps
 earlier to meet the clock agreement. Both are held by the project's targets,
-so the trim's balance is kept, and the figure is listed in the README as a
-weakness.
+so the trim's balance is kept. On run top-21 the figure was a weakness, and
+in the release build it fell to -1.4 ps. Stage ``readback_setup`` (below)
+now gives the path its margin after the trim.
 
 ``make scan-sim`` passes on all 20 chains of the changed top (22,819 scan
 flops, 1,880 s), ``make xsim`` passes on the patched RTL, ``make measures``
@@ -201,9 +220,9 @@ passes at both levels, and ``make views`` wrote both levels' views. The
 change adds no flop, so the chains and the clock tree's sinks are those of
 release 1.0.
 
-Not run: the tile's own sign-off again (the tile is unchanged, and the
-top's ``levels`` check read run tile-11), ``make mutant-miter`` on this build
-(it reads only the tile), and the release build of 1.1.
+Not run on run top-21: the tile's own sign-off again (the tile is unchanged,
+and the top's ``levels`` check read run tile-11) and ``make mutant-miter``
+(it reads only the tile). The release build of 1.1 ran both later.
 
 The release build
 -----------------
@@ -215,16 +234,19 @@ differently in each run, and flat timing then listed 71 hold pins where run top-
 ``bacbb35`` takes them in name order and sets the ``cells_added`` goal to at most 320 (the cones' 159 cells
 and a repair budget of 161). The restarted build added 284 cells (56 hold buffers on 55 pins), passed
 sign-off with only ``levels`` open, and missed flat func setup at SS by 1.4 ps on the path from ``rst_n``
-into tile 0, which run top-21 held by +1.4 ps.
+into tile 0, which run top-21 held by +1.4 ps. Commit ``38e8358`` adds stage ``readback_setup`` (below),
+and the build restarted from it. In the build the stage listed the same pin and made the same two swaps as on
+the copy (run top-23), and flat timing of the result passed in both modes with the figures given below.
+The sign-off figures are those of run top-22 readback_trim but for the fifth resized cell.
 
 Stage ``readback_setup``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trim's clock agreement brings tile 0's clock earlier (its flops from +32.3 to +25.7 ps after the top's
-registers in the trim's own timing), and every path into tile 0 loses that much. The top's own timing on the
+registers in the trim's own timing), and every path into tile 0 loses about as much. The top's own timing on the
 tile's views kept +17.8 ps at tile 0's ``rst_n`` pin; flat timing of both netlists read -1.4 ps on the
-release build's first complete run. The views give the tile's reset arc less delay than the flat netlist
-reads, so the top's own timing cannot find this path.
+release build's first complete run. Timing on the views has read the resets into the tiles more kindly than flat
+timing before (``doc/integration.rst``, section Estimates), so the top's own timing does not see this miss.
 
 Stage ``readback_setup`` (``make top-readback-setup``) therefore runs flat timing on the trimmed top first.
 ``scripts/flat_timing.tcl`` lists each tile pin that a setup path under 10 ps crosses
@@ -236,7 +258,7 @@ pin's own hold below 20 ps, since flat timing read that pin's hold at FF 9.4 ps 
 files and the GDS are written again. The stage stops if a listed pin would still miss flat setup; a pin
 left under the 10 ps margin is reported.
 
-On a copy of the release build's databases (run top-23, the stage at the commit that adds it), the list
+On a copy of the release build's databases (run top-23, with the stage of commit ``38e8358``, whose script differed then by one comment), the list
 held one pin, and the only cell of the path that was not SLVT already was release 1.0's delay buffer
 ``flat_hold_11313390`` (the reset spine's five buffers are SLVT)::
 
@@ -246,8 +268,8 @@ held one pin, and the only cell of the path that was not SLVT already was releas
     readback_setup: g_lane[0].u_tile/rst_n setup 17.8 -> 29.0 ps here, +11.2 ps against a flat deficit of 11.4 ps (flat 9.8 ps expected), hold 97.6 ps
     readback_setup: after setup 7.19 ps, hold 4.47 ps
 
-Flat timing of the result then passed in both modes: func setup +10.8 ps at SS (the worst path is now
-another one), hold +16.0 ps at SS and +3.2 ps at FF; shift setup +731.0 ps at SS, ``scan_en`` setup
+Flat timing of the result then passed in both modes: func setup +10.8 ps at SS (still the path from
+``rst_n`` into tile 0, 1.0 ps above the stage's estimate), hold +16.0 ps at SS and +3.2 ps at FF; shift setup +731.0 ps at SS, ``scan_en`` setup
 +87.8 ps at SS and hold +35.6 ps at FF. Tile 0's ``rst_n`` keeps +91.6 ps of flat hold at FF before the
 swap; its hold in the top's own timing fell from 101.0 to 97.6 ps. The buffer is the fifth resized cell of
 the change; its placement is unchanged, so the ``[frozen]`` table needs no entry for it.

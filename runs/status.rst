@@ -23,11 +23,16 @@ Closed
   shift cycle: setup +1,377.6 ps and hold +139.5 ps at SS, hold +47.9 ps at FF
   (``fec_decoder_scan_enable.rst``).
 * Release 1.1's read-back change (``eco-1.1.rst``): the interface text and its design review, the RTL,
-  model and bench patches in ``eco/``, the change scripts in three stages on release 1.0's routed top, and
-  the sign-off configuration ``signoff/fec_decoder_eco.toml`` with its ``[frozen]`` table and goals. Run
-  top-21 readback_trim, made on the release build of 1.0, gives SIGNOFF OPEN with 28 checks passing and only
-  ``levels`` open; frozen, equiv, goals, DRC and LVS pass, and flat timing, the measures, the scan shift and
-  reset simulations, the IR maps and the views all pass or were written.
+  model and bench patches in ``eco/``, the change scripts in four stages on release 1.0's routed top, and
+  the sign-off configuration ``signoff/fec_decoder_eco.toml`` with its ``[frozen]`` table and goals.
+* Release 1.1, commit ``38e8358`` (tag ``v1.1``): one ``make signoff`` in a fresh clone into an empty build
+  folder (``release-1.1.rst``), begun at ``af142f8`` and restarted twice from the stage that a fix changed,
+  at ``bacbb35`` (the change script's net order) and at ``38e8358`` (the change's last stage,
+  ``readback_setup``, after flat func setup at SS had missed by 1.4 ps). The tile (run tile-12) gives
+  SIGNOFF OPEN with 27 checks passing and only the control mutants open. The changed top (run top-22
+  readback_setup) gives SIGNOFF OPEN with 29 checks passing and only ``levels`` open, with frozen, goals,
+  equiv, DRC and LVS among the passes. Flat timing (func setup +10.8 ps at SS), the measures, the scan shift
+  and reset simulations, the IR maps and the views all pass or were written.
 * The tile's eight control survivors are proved equivalent to the unmutated tile by ``make mutant-miter``
   (induction over one clock edge on an invariant proved inductive in its own check).
 * The project's own checks, each seen to fail on a bad input (``make check-scripts``), and CI.
@@ -39,20 +44,15 @@ Open
 * ``fec_tile:mutants:control``: 13 of 20 control mutants caught against a bar of 14. All seven survivors are
   clock-gate enable mutants that the sign-off command cannot decide within its own limits, so the row is
   marked ``tool:``. Its first proof compares each enable as an output. Its second analysis, with the gates
-  taken as enables, was stopped by the command's fixed CPU limit of 13 s at frame 2 on all eight survivors
-  in the runs of 2026-12-23 and 2026-12-24 (signoff 1.6d). ``make mutant-miter`` stands in and proves all
+  taken as enables, was stopped by the command's fixed CPU limit of 13 s at frame 2 to 4 on all eight survivors
+  in each run from 2026-12-23 to 2026-12-25 (signoff 1.6d). ``make mutant-miter`` stands in and proves all
   eight equivalent (``doc/verification.rst``).
 * ``fec_decoder:levels`` and ``fec_decoder_eco:levels``: the top's level check carries the tile's open
   verdict.
-* Release 1.1's build (``release-1.1.rst``) ran as one ``make signoff`` in a fresh clone, begun at
-  ``af142f8`` and restarted from the change's stages at ``bacbb35`` after a fix of the change script. Both
-  levels give SIGNOFF OPEN with only the mutant row and ``levels`` open, and every project step passed but
-  flat timing: **func setup at SS misses by 1.4 ps** on the path from ``rst_n`` into tile 0 (run top-22
-  readback_trim; run top-21 kept +1.4 ps). Version 1.1 is not released until a scripted stage gives that
-  path its margin.
-* Margins that pass but are slim (run top-22 readback_trim): flat ``scan_en`` setup into the tiles +87.8 ps at SS (the tile's own chain of 1.4 ns and the top's
-  tree share the budget; a built tree in the tile has not been made), FF hold +4.5 ps at the top and +3.2 ps
-  in flat timing.
+* Margins that pass but are slim (run top-22 readback_setup): flat ``scan_en`` setup into the tiles
+  +87.8 ps at SS (the tile's own chain of 1.4 ns and the top's tree share the budget; a built tree in the
+  tile has not been made), FF hold +4.5 ps at the top and +3.2 ps in flat timing, and flat func setup at SS
+  +10.8 ps on the path from ``rst_n`` into tile 0, whose only cell that was not SLVT is now SLVT.
 * The top's every-gate-open VDD figure is not a bound: the project's analysis reads the workload's VDD drop
   lower than the sign-off command (1.069% against 1.12%).
 
@@ -75,13 +75,14 @@ Release 1.1 changes the RTL only through the patches in ``eco/``, so the frozen 
      - at most 10,090, measured 10,088 (tile-11)
    * - ``fec_decoder``
      - 689.63 x 162.00
-     - at most 111,725, measured 111,721 (top-20 trim, top-21 and top-22 readback_trim)
+     - at most 111,725, measured 111,721 (top-20 trim, top-21 readback_trim and top-22 readback_setup)
 
 CI
 --
 
-CI (``.ci/run``, which calls ``make ci``) passed on ``bacbb35`` (the release build's restart commit) in a
-fresh clone with an empty HOME in 15 min 56 s, at low priority beside the release build, with release 1.1's
+CI (``.ci/run``, which calls ``make ci``) passed on ``38e8358`` (release 1.1) in a fresh clone with an
+empty HOME in 16 min 36 s, at low priority beside the release build's second restart, with release 1.1's
 lock, design, bench, coverage and mutant checks on the patched copy and every case of ``make check-scripts``.
-The later commits change only documents and records. Before, it passed on ``778a930`` in 16 min 45 s.
+The later commits change only documents, records and pictures. Before, it passed on ``bacbb35`` in
+15 min 56 s and on ``778a930`` in 16 min 45 s.
 Earlier, it passed on ``2fdce99`` (the release's documents on top of ``920e5a3``) in 596 s.

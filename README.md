@@ -9,10 +9,11 @@ of 12 cycles. A 512-bit transmit bus crosses the decoder on its own clock. The
 design is built in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed top (run top-20 trim, release 1.0): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
+![Routed top (run top-22 readback_setup, release 1.1): eight tiles with their M8 and M9 power straps, the top logic in the south strip](runs/fec_decoder_routed.png)
 
-The routed tile is pictured in `runs/fec_tile_routed.png`, and the IR maps of
-both rails at both levels are in `runs/` as `*_ir_VDD.png` and `*_ir_VSS.png`.
+The routed tile (run tile-12) is pictured in `runs/fec_tile_routed.png`, and
+the IR maps of both rails at both levels are in `runs/` as `*_ir_VDD.png` and
+`*_ir_VSS.png`. The pictures and maps come from the release build of 1.1.
 
 ## Targets and results
 
@@ -20,40 +21,40 @@ Version 1.1 adds configuration read-back to the responses (`doc/interface.rst`,
 section Read-back) as an engineering change on version 1.0's routed top. The
 figures below come from the release build of 1.1 (`runs/release-1.1.rst`): one
 `make signoff` in a fresh clone into an empty build folder, begun at `af142f8`
-(the tile, run tile-12, and release 1.0's top, run top-22 trim) and restarted
+(the tile, run tile-12, and release 1.0's top, run top-22 trim), restarted
 from the change's stages at `bacbb35` (run top-22 `readback`, `readback_hold`
-and `readback_trim`). The tile's figures equal release 1.0's (run tile-11).
-That build has one miss, flat func setup at SS (-1.4 ps), so version 1.1 is
-not released.
+and `readback_trim`) and again from the change's last stage at `38e8358` (run
+top-22 `readback_setup`, and every check after it). The tile's figures equal
+release 1.0's (run tile-11).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | tile setup at SS, func / shift | 0 | +13.0 ps (TNS 0) / +1,183.6 ps | 1.1 build, tile-12 sign-off, `af142f8` |
 | tile hold, SS / FF, both modes | 0 | +19.9 / +8.1 ps | 1.1 build, tile-12 sign-off, `af142f8` |
-| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | 1.1 build, tile-12, `make measures`, `bacbb35` |
+| tile `scan_en` at 5 ns, SS / FF | 0 | setup +1,187.7 / +1,817.4 ps, hold +78.6 / +24.1 ps, 2,413 endpoints | 1.1 build, tile-12, `make measures`, `38e8358` |
 | tile IR drop per rail, sign-off workload | 0.4% | VDD 0.272%, VSS 0.259% | 1.1 build, tile-12 sign-off, `af142f8` |
-| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | 1.1 build, tile-12, `make measures`, `bacbb35` |
+| tile IR drop per rail, every clock gate open | 0.4% | VDD 0.274%, VSS 0.268% (17.5 mW) | 1.1 build, tile-12, `make measures`, `38e8358` |
 | tile power | none | 16.69 mW at TT on the tile workload | 1.1 build, tile-12 sign-off, `af142f8` |
 | tile routing, DRC, LVS, slew | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | 1.1 build, tile-12 sign-off, `af142f8` |
 | tile cells, utilization, die | planned 35,000; 52%; die-area goal 10,090 um2 | 34,988 synthesized; 51.2%; 10,088 um2 (75.33 x 133.92 um) | 1.1 build, tile-12 sign-off, `af142f8` |
 | tile clock ports | port skew 47.05 ps | clk 37.4 ps, tx_clk 5.2 ps at SS | 1.1 build, tile-12 sign-off, `af142f8` |
-| top setup at SS, func / shift | 0 | +7.2 ps (TNS 0) / +1,376.3 ps (`scan_en` to `tx_data[409]` SE) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.1 / +2,001.7 ps, hold +140.0 / +48.5 ps, 3,715 endpoints | top-22 readback_trim, 1.1 build, `make measures`, `bacbb35` |
-| top clock checks | port skew 47.05 ps | 36.9 ps at SS (worst clock) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-22 readback_trim, 1.1 build, `make measures`, `bacbb35` |
-| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | 1.1 build, top-22 readback_trim and tile-12, `make measures`, `bacbb35` |
-| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,453 placed; 111,721 um2 (689.63 x 162.00 um) | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 320 cells added (the cones' 159 and a repair budget of 161; 290 until `bacbb35`) | all kept; 284 added, 166 swept, 4 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| flat timing across the levels | 0 | **func: setup -1.4 ps at SS (miss: `rst_n` into tile 0)**, hold +16.0 ps at SS, +3.2 ps at FF; shift: setup +731.0 ps at SS, `scan_en` setup +87.8 ps at SS and hold +35.6 ps at FF | `make flat-timing`, top-22 readback_trim, 1.1 build, `bacbb35` |
-| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, 1.1 build, tile-12 and top-22 readback_trim, `bacbb35` |
-| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.2 to +27.6 ps, tx_clk -27.7 to -6.8 ps | `make measures`, top-22 readback_trim, 1.1 build, `bacbb35` |
-| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, top-22 readback_trim, 1.1 build, `bacbb35`; tile: release 1.0 build, tile-11 |
-| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-22 readback_trim sign-off, 1.1 build, `bacbb35` |
-| mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | 1.1 build: top-22 readback_trim (`bacbb35`) and tile-12 (`af142f8`) sign-off |
-| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | 1.1 build: top-22 readback_trim (`bacbb35`) and tile-12 (`af142f8`) sign-off |
+| top setup at SS, func / shift | 0 | +7.2 ps (TNS 0) / +1,376.3 ps (`scan_en` to `tx_data[409]` SE) | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| top hold, SS / FF, both modes | 0 | +29.4 / +4.5 ps | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| top `scan_en` at 5 ns, SS / FF | 0 | setup +1,375.1 / +2,001.7 ps, hold +140.0 / +48.5 ps, 3,715 endpoints | top-22 readback_setup, 1.1 build, `make measures`, `38e8358` |
+| top clock checks | port skew 47.05 ps | 36.9 ps at SS (worst clock) | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| top IR drop per rail, sign-off workload | 2.0% | VDD 1.12% (7.85 mV), VSS 0.95% (6.66 mV) | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| top IR drop per rail, every clock gate open | 2.0% | VDD 1.083%, VSS 1.224% (161.1 mW); see the note below | top-22 readback_setup, 1.1 build, `make measures`, `38e8358` |
+| both levels at 1.25x, every clock gate open | 3% per rail | VDD 1.552%, VSS 1.589% | 1.1 build, top-22 readback_setup and tile-12, `make measures`, `38e8358` |
+| top power, cells, die | none; die-area goal 111,725 um2 | 155.3 mW at TT; 13,596 cells synthesized, 25,453 placed; 111,721 um2 (689.63 x 162.00 um) | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| top routing, DRC, LVS, electrical | clean | 0 router violations, 0 judged DRC markers, LVS check passes, 0 slew or capacitance pins over | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| release 1.1 change, frozen layout | ports, pins, pin order, outline, placement, M8, M9, V7, V8 kept; at most 320 cells added (the cones' 159 and a repair budget of 161; 290 until `bacbb35`) | all kept; 284 added, 166 swept, 5 resized (Vt), 0 moved, 647 nets rerouted; netlist equivalent to the patched RTL's synthesis | top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| flat timing across the levels | 0 | func: setup +10.8 ps at SS (`rst_n` into tile 0), hold +16.0 ps at SS, +3.2 ps at FF; shift: setup +731.0 ps at SS, `scan_en` setup +87.8 ps at SS and hold +35.6 ps at FF | `make flat-timing`, top-22 readback_setup, 1.1 build, `38e8358` |
+| SLVT share | at most 28% a level | tile 25.7%, top 16.3% | `make measures`, 1.1 build, tile-12 and top-22 readback_setup, `38e8358` |
+| clock balance, tile flops against top registers | within 30 ps at SS | clk +1.2 to +27.6 ps, tx_clk -27.7 to -6.8 ps | `make measures`, top-22 readback_setup, 1.1 build, `38e8358` |
+| scan chains | every chain shifts | tile 5 chains, top 20 chains (22,819 flops) | `make scan-sim`, tile-12 and top-22 readback_setup, 1.1 build, `38e8358` |
+| throughput | at least 544.0 Gb/s | 544.00 Gb/s (coded rate 535.6 Gb/s) | bench `workload`, top-22 readback_setup sign-off, 1.1 build, `38e8358` |
+| mutants | 85% and 70% | top 30/30 and 20/20 (patched RTL); tile 29/30 and 13/20 (open, `tool:`) | 1.1 build: top-22 readback_setup (`38e8358`) and tile-12 (`af142f8`) sign-off |
+| coverage | 90% lines and branches | tile 100% / 100%; top 99.1% / 98.6% (patched RTL) | 1.1 build: top-22 readback_setup (`38e8358`) and tile-12 (`af142f8`) sign-off |
 
 The sign-off figure of IR drop is the command's, on the activity of the
 workload bench at the worst specified error rate, where about a tenth of the
@@ -74,28 +75,24 @@ The design is **not signed off**, and it will not be while a row stands in
 from `b20bd07`, version 1.1 as the patches in `eco/`), benches, constraints by
 mode, the tile to GDS with every sign-off check but its control mutants, the
 top to GDS with every sign-off check of its own in both versions, flat timing
-of version 1.0 (not of 1.1's release build, below), the measures, scan shift
-and reset simulations, the integration notes
-(`doc/integration.rst`) and CI. Open:
+in both versions, the measures, scan shift and reset simulations, the
+integration notes (`doc/integration.rst`), releases 1.0 and 1.1, and CI.
+Open:
 
 - `fec_tile:mutants:control`: 13 of 20 against a bar of 14. The seven
   survivors are clock-gate enables that the sign-off command cannot decide
   within its own limits (a `tool:` row). `make mutant-miter` proves all eight survivors of the tile's draws (29, 91,
   92, 101, 104, 105, 106, 108) equivalent to the unmutated tile by induction over
   one clock edge, on an invariant proved inductive in its own check (381 s),
-  beside its bounded check to frame 10 (`doc/verification.rst`).
+  beside its bounded check to frame 10 (`doc/verification.rst`). The row was
+  tried again on 2026-12-25 and the command stopped as before.
 - `fec_decoder:levels` and `fec_decoder_eco:levels`: carry the tile's open
   verdict.
-- **Miss in the release build of 1.1: flat func setup at SS is -1.4 ps**, on
-  the path from `rst_n` into tile 0 (`make flat-timing`, run top-22
-  readback_trim). Run top-21 kept +1.4 ps on it. The change's Vt trim brings
-  tile 0's clock earlier to meet the clock agreement, and this build's routing
-  left 2.8 ps less on the path. An ECO stage that gives the path its margin
-  has not been made, so version 1.1 is not released.
 
 Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +87.8 ps
-of the shift budget at SS; FF hold is +4.5 ps at the top and +3.2 ps in flat
-timing. The top's
+of the shift budget at SS. FF hold is +4.5 ps at the top and +3.2 ps in flat
+timing. Flat func setup at SS is +10.8 ps on the path from `rst_n` into
+tile 0, which missed by 1.4 ps before the change's last stage. The top's
 every-gate-open VDD figure is not a bound (above).
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
@@ -132,7 +129,7 @@ The test command is `make ci` (run by `.ci/run`).
 
 `make views` writes these views for each level into `build/handoff/LEVEL/`.
 The current ones were written by the release build of 1.1 (run top-22
-readback_trim and run tile-12, commit `bacbb35`). The
+readback_setup and run tile-12, commit `38e8358`). The
 views are build products and are not committed.
 
 | View | File | Made from |
@@ -159,14 +156,19 @@ reads. Verdicts: `fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`),
 signed off. Its figures are in `runs/release-1.0.rst`; this README's figures are the
 release build of 1.1's.
 
-**Version 1.1** (configuration read-back) is not released. Its release
-build ran (`runs/release-1.1.rst`): one `make signoff` in a fresh clone into
-an empty build folder, begun at `af142f8`; the first try of the change's
+**Version 1.1 is commit `38e8358`, tag `v1.1`.** It adds configuration
+read-back as an engineering change on version 1.0's routed top. Its build is
+one `make signoff` in a fresh clone into an empty build folder
+(`runs/release-1.1.rst`), begun at `af142f8`. The first try of the change's
 stages was stopped on a fault of the change script (nets taken in the order of
 their handles' memory addresses, so that each run routed differently), and the
-run restarted from `make eco-source` on `bacbb35`, 6 h 36 min in all. Verdicts:
-`fec_tile` SIGNOFF OPEN (open: control mutants, `tool:`), `fec_decoder_eco`
-SIGNOFF OPEN (open: `levels`); every project step passed but flat timing,
-which misses func setup at SS by 1.4 ps. No `v1.1` tag is set. `make signoff RELEASE=1.0` still builds and signs off
+run restarted from `make eco-source` on `bacbb35`. That restart missed flat
+func setup at SS by 1.4 ps, and the run restarted again on `38e8358`, which
+adds the change's last stage (`make top-readback-setup`), from that stage on.
+Every step of that restart exited 0. From the clone to the last step the
+build took 8 h 54 min, of which 1 h 24 min passed between the restarts with
+nothing running in it. Verdicts: `fec_tile` SIGNOFF OPEN (open: control
+mutants, `tool:`), `fec_decoder_eco` SIGNOFF OPEN (open: `levels`). Version
+1.1 is therefore not signed off. `make signoff RELEASE=1.0` still builds and signs off
 version 1.0 from the same Makefile, since the frozen RTL and scripts are
 unchanged and the change lives in `eco/`.
