@@ -87,7 +87,8 @@ Verdicts
   second analysis again stopped on every survivor at its CPU limit, at frame 2 (frame 4 for mutant 29).
 * ``fec_decoder``: **SIGNOFF OPEN**, 29 checks pass (``drc``, ``lvs``, ``record`` and ``goals`` among
   them), open on ``levels`` alone, which carries the tile's open verdict (``fec_decoder:levels``).
-* Neither level is signed off. Excerpts: ``fec_tile_signoff.txt`` and ``fec_decoder_signoff.txt``.
+* Neither level is signed off. Excerpts: ``fec_tile_signoff.txt`` (now written from run tile-12, with
+  the same lines) and ``fec_decoder_signoff.txt``.
 
 Figures
 -------

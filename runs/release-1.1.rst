@@ -349,7 +349,8 @@ IR 0.272% / 0.259%, power 16.69 mW, 34,988 cells). ``make measures`` gives the t
 shares of 25.7% (tile) and 16.3% (top).
 
 The sign-off excerpt is ``fec_decoder_eco_signoff.txt``, from run top-22 readback_setup. The tile's excerpt
-``fec_tile_signoff.txt`` (run tile-11) holds the same figures as tile-12.
+``fec_tile_signoff.txt`` is run tile-12's, and its lines equal run tile-11's but for the run and commit in
+its head.
 
 Other steps of the second restart: ``make scan-sim`` passes on all 5 chains of the tile and all 20 chains of
 the changed top (1,569 s of simulation for the top); ``make xsim`` passes the four-state reset simulation of
