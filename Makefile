@@ -87,6 +87,7 @@ tile-floorplan-check:
 
 -include flow/fec_decoder/rules.mk
 -include eco/rules.mk
+-include power/rules.mk
 
 # continuous integration
 CI_WORK = $(CURDIR)/$(BUILD)/ci
@@ -94,9 +95,9 @@ CI_TILE_PLACED = $(CI_WORK)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.od
 CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v
 
 # Two independent branches side by side, each log printed whole when its branch ends: the function checks
-# (6 threads), release 1.1's among them from the patched copy, and the layout checks (the flow's 8 threads,
-# then 6). check-scripts reads the tile's CI mutants,
-# so it follows the function checks. Inside each branch every make runs serially (-j1), as in a plain make.
+# (6 threads), release 1.1's among them from the patched copy with the lock of release 1.2's, and the layout
+# checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants, so it follows the function
+# checks. Inside each branch every make runs serially (-j1), as in a plain make.
 .PHONY: ci ci-function ci-layout
 
 ci:
@@ -109,6 +110,8 @@ ci-function:
 	$(MAKE) -j1 eco-source
 	cd $(ECO_SRC) && signoff run signoff/fec_decoder_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/ci_eco -j 6
+	signoff run signoff/fec_tile_power.toml --only lock --out $(BUILD)/ci_tile_power
+	cd $(ECO_SRC) && signoff run signoff/fec_decoder_power.toml --only lock --out build/ci_power
 	$(MAKE) -j1 xsim
 	$(MAKE) -j1 check-scripts
 
@@ -126,16 +129,26 @@ ci-layout:
 signoff: tile-eco
 	bash scripts/signoff.sh $(BUILD) $(TILE_ECO_RESULTS)/6_final.odb $(RELEASE)
 
-# The release that 'make signoff' builds and that the checks after it read: 1.1 is release 1.0's top with the
-# read-back change of eco/, signed off from the patched copy; RELEASE=1.0 builds and signs off 1.0 alone.
-RELEASE ?= 1.1
+# The release that 'make signoff' builds and that the checks after it read: 1.2 is release 1.1 with the power
+# recovery of power/ on both levels; 1.1 is release 1.0's top with the read-back change of eco/, signed off
+# from the patched copy; RELEASE=1.0 builds and signs off 1.0 alone.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 TOP_RELEASE_RESULTS = $(TOP_TRIM_RESULTS)
 TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder
-else
+else ifeq ($(RELEASE),1.1)
 TOP_RELEASE_RESULTS = $(TOP_READBACK_SETUP_RESULTS)
 TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder_eco
+else
+TOP_RELEASE_RESULTS = $(TOP_POWER_RESULTS)
+TOP_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_decoder_power
+TILE_RELEASE_RESULTS = $(TILE_POWER_RESULTS)
+TILE_RELEASE_SIGNOFF = $(BUILD)/signoff/fec_tile_power
+RELEASE_VIEWS = $(TOP_POWER_VIEWS)
 endif
+TILE_RELEASE_RESULTS ?= $(TILE_ECO_RESULTS)
+TILE_RELEASE_SIGNOFF ?= $(BUILD)/signoff/fec_tile
+RELEASE_VIEWS ?= $(TOP_VIEWS)
 
 # hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the constraints of
 # each mode as written by the timer; the top's Liberty is timed on the tile's own views
@@ -144,7 +157,7 @@ VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -thread
 
 views:
 	for level in fec_tile fec_decoder; do \
-	  results=$$([ $$level = fec_tile ] && echo $(TILE_ECO_RESULTS) || echo $(TOP_RELEASE_RESULTS)); \
+	  results=$$([ $$level = fec_tile ] && echo $(TILE_RELEASE_RESULTS) || echo $(TOP_RELEASE_RESULTS)); \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out; \
 	  for corner in typical slow fast; do \
@@ -180,9 +193,9 @@ MUTANT_MITER_WORK ?= $(BUILD)/mutant_miter
 mutant-miter:
 	mkdir -p $(MUTANT_MITER_WORK)/proof
 	status=0; \
-	scripts/mutant_miter/run.sh $(BUILD)/signoff/fec_tile/mutants $(MUTANT_MITER_WORK) 10 900 \
+	scripts/mutant_miter/run.sh $(TILE_RELEASE_SIGNOFF)/mutants $(MUTANT_MITER_WORK) 10 900 \
 	  | tee $(MUTANT_MITER_WORK)/run.log || status=1; \
-	scripts/mutant_miter/prove.sh $(BUILD)/signoff/fec_tile/mutants $(MUTANT_MITER_WORK)/proof 600 \
+	scripts/mutant_miter/prove.sh $(TILE_RELEASE_SIGNOFF)/mutants $(MUTANT_MITER_WORK)/proof 600 \
 	  | tee $(MUTANT_MITER_WORK)/proof/run.log || status=1; \
 	exit $$status
 
@@ -194,8 +207,8 @@ IR_MAP_TOP_RUN ?= top
 .PHONY: ir-maps
 
 ir-maps:
-	python3 scripts/ir_maps.py fec_tile --ir $(BUILD)/signoff/fec_tile/ir --bound $(MEASURE_LOGS)/gate_open/fec_tile/result.txt \
-	  --lef $(TOP_VIEWS)/fec_tile.lef --run "$(IR_MAP_TILE_RUN)" --out runs/fec_tile_ir
+	python3 scripts/ir_maps.py fec_tile --ir $(TILE_RELEASE_SIGNOFF)/ir --bound $(MEASURE_LOGS)/gate_open/fec_tile/result.txt \
+	  --lef $(RELEASE_VIEWS)/fec_tile.lef --run "$(IR_MAP_TILE_RUN)" --out runs/fec_tile_ir
 	python3 scripts/ir_maps.py fec_decoder --ir $(TOP_RELEASE_SIGNOFF)/ir \
 	  --bound $(MEASURE_LOGS)/gate_open/fec_decoder/result.txt --bumps signoff/fec_decoder.power.toml \
 	  --run "$(IR_MAP_TOP_RUN)" --out runs/fec_decoder_ir
@@ -212,7 +225,7 @@ xsim:
 SCAN_SIM_ODB ?= $(TILE_RESULTS)/3_place.odb
 
 SCAN_SIM_TOP_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
-SCAN_SIM_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+SCAN_SIM_TILE_NETLIST ?= $(TILE_RELEASE_RESULTS)/6_final.v
 
 scan-sim:
 	python3 scripts/scan_sim.py $(SCAN_SIM_ODB) fec_tile --work $(CURDIR)/$(BUILD)/scan_sim/fec_tile --threads 2
@@ -224,8 +237,8 @@ scan-sim:
 
 FLAT_TOP_NETLIST ?= $(TOP_RELEASE_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RELEASE_RESULTS)/6_final.spef
-FLAT_TILE_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
+FLAT_TILE_NETLIST ?= $(TILE_RELEASE_RESULTS)/6_final.v
+FLAT_TILE_SPEF ?= $(TILE_RELEASE_RESULTS)/6_final.spef
 FLAT_TIMING_LOGS = $(BUILD)/flat_timing
 
 flat-timing:
@@ -249,16 +262,18 @@ flat-timing:
 # insertion delay at SS as its views give it, from an ideal clock pin: the tile's own measure counts the clock
 # port's driving cell as well (247.0 against 211.8 ps in run tile-8), which the tile does not see inside the
 # top, where a buffer beside the pin drives it; flat timing reports the same agreement from both netlists
-MEASURE_TILE_ODB ?= $(TILE_ECO_RESULTS)/6_final.odb
-MEASURE_TILE_SPEF ?= $(TILE_ECO_RESULTS)/6_final.spef
+MEASURE_TILE_ODB ?= $(TILE_RELEASE_RESULTS)/6_final.odb
+MEASURE_TILE_SPEF ?= $(TILE_RELEASE_RESULTS)/6_final.spef
 MEASURE_TOP_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
 MEASURE_TOP_SPEF ?= $(TOP_RELEASE_RESULTS)/6_final.spef
 MEASURE_LOGS = $(BUILD)/measures
 
 # Power and static IR drop of each level with every clock gate open, a bound above the peak workload that
 # sign-off measures: the workload's activity from each level's sign-off run, with each gated clock network
-# toggling as its ungated clock does (scripts/gate_open_ir.tcl)
-MEASURE_TILE_ACTIVITY ?= $(BUILD)/signoff/fec_tile/activity/activity.tcl
+# toggling as its ungated clock does (scripts/gate_open_ir.tcl). The top reads the tile as its sign-off power
+# run does (power/macro0.lib): the timing views' arcs stop the activity at the tiles' outputs, which left the
+# top's cells behind them, 0.66 mW, out of release 1.1's figure.
+MEASURE_TILE_ACTIVITY ?= $(TILE_RELEASE_SIGNOFF)/activity/activity.tcl
 MEASURE_TOP_ACTIVITY ?= $(TOP_RELEASE_SIGNOFF)/activity/activity.tcl
 
 measures:
@@ -268,10 +283,10 @@ measures:
 	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_tile.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL) measure" $(MEASURE_LOGS)/fec_tile.log || true; \
 	grep -q "^PASS measures fec_tile" $(MEASURE_LOGS)/fec_tile.log || failed=1; \
-	clk=$$(sed -n 's/^clk \([0-9.]*\)$$/\1/p' $(TOP_VIEWS)/fec_tile_slow.latency); \
-	tx_clk=$$(sed -n 's/^tx_clk \([0-9.]*\)$$/\1/p' $(TOP_VIEWS)/fec_tile_slow.latency); \
-	[ -n "$$clk" ] && [ -n "$$tx_clk" ] || { echo "FAIL measures: no tile insertion in $(TOP_VIEWS)/fec_tile_slow.latency"; failed=1; }; \
-	LEVEL=fec_decoder ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) TILE_LIB=$(TOP_VIEWS)/fec_tile_slow.lib \
+	clk=$$(sed -n 's/^clk \([0-9.]*\)$$/\1/p' $(RELEASE_VIEWS)/fec_tile_slow.latency); \
+	tx_clk=$$(sed -n 's/^tx_clk \([0-9.]*\)$$/\1/p' $(RELEASE_VIEWS)/fec_tile_slow.latency); \
+	[ -n "$$clk" ] && [ -n "$$tx_clk" ] || { echo "FAIL measures: no tile insertion in $(RELEASE_VIEWS)/fec_tile_slow.latency"; failed=1; }; \
+	LEVEL=fec_decoder ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) TILE_LIB=$(RELEASE_VIEWS)/fec_tile_slow.lib \
 	  TILE_CLK_INSERTION_PS=$$clk TILE_TX_CLK_INSERTION_PS=$$tx_clk \
 	  openroad -no_splash -threads 4 -exit scripts/measures.tcl > $(MEASURE_LOGS)/fec_decoder.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL) measure" $(MEASURE_LOGS)/fec_decoder.log || true; \
@@ -280,7 +295,7 @@ measures:
 	  LEVEL=fec_tile CORNER=$$corner ODB=$(MEASURE_TILE_ODB) SPEF=$(MEASURE_TILE_SPEF) SDC=constraints/fec_tile_shift.sdc \
 	    openroad -no_splash -threads 4 -exit scripts/scan_enable.tcl > $(MEASURE_LOGS)/scan_enable_fec_tile_$$corner.log 2>&1 || failed=1; \
 	  LEVEL=fec_decoder CORNER=$$corner ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) SDC=constraints/fec_decoder_shift.sdc \
-	    TILE_LIB=$(TOP_VIEWS)/fec_tile_@CORNER@.lib \
+	    TILE_LIB=$(RELEASE_VIEWS)/fec_tile_@CORNER@.lib \
 	    openroad -no_splash -threads 4 -exit scripts/scan_enable.tcl > $(MEASURE_LOGS)/scan_enable_fec_decoder_$$corner.log 2>&1 || failed=1; \
 	  for level in fec_tile fec_decoder; do \
 	    grep -E "^(PASS|FAIL) scan_enable" $(MEASURE_LOGS)/scan_enable_$${level}_$$corner.log || \
@@ -294,7 +309,7 @@ measures:
 	grep -E "^(PASS|FAIL) measure|^power |^ir " $(MEASURE_LOGS)/gate_open_fec_tile.log || true; \
 	grep -q "^PASS gate_open_ir fec_tile" $(MEASURE_LOGS)/gate_open_fec_tile.log || failed=1; \
 	LEVEL=fec_decoder ODB=$(MEASURE_TOP_ODB) SPEF=$(MEASURE_TOP_SPEF) SDC=constraints/fec_decoder_func.sdc \
-	  ACTIVITY=$(MEASURE_TOP_ACTIVITY) TILE_LIB=$(TOP_VIEWS)/fec_tile_typical.lib \
+	  ACTIVITY=$(MEASURE_TOP_ACTIVITY) TILE_LIB=$(TOP_RELEASE_SIGNOFF)/power/macro0.lib \
 	  TILE_RESULT=$(MEASURE_LOGS)/gate_open/fec_tile/result.txt OUT=$(MEASURE_LOGS)/gate_open/fec_decoder \
 	  openroad -no_splash -threads 4 -exit scripts/gate_open_ir.tcl > $(MEASURE_LOGS)/gate_open_fec_decoder.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL) measure|^power |^ir |^sources " $(MEASURE_LOGS)/gate_open_fec_decoder.log || true; \

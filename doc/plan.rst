@@ -549,3 +549,66 @@ driver, so that the old loads see one small pin more. The new cells are
 legalized with every other cell locked, repaired with every other cell and net
 held, and only the nets that gained or lost a pin are routed again, on M2 to
 M7. The power grid, bump feed points, pins and outline stay as released.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is release 1.1 with less power, taken from the layout of both
+levels. The RTL, the model, the benches and the test cases are those of
+release 1.1, and so are the function, latency and throughput. Each level gets
+one engineering change on its release 1.1 database, in a flow variant of its
+own (``power``) whose ``6_final`` files are the level's 1.2 database: the
+tile's first (``make tile-power``), then the top's (``make top-power``), which
+is timed with the views of the 1.2 tile (``make top-power-views``). Each is
+signed off under a configuration of its own, ``signoff/fec_tile_power.toml``
+and ``signoff/fec_decoder_power.toml``, with the level's limits, a ``[frozen]``
+table whose start is the release 1.1 database, and goals on power.
+
+The clock network is the largest share of both levels (43% of the tile and
+51% of the top's own cells at TT on the workload), and the tree builder's
+BUFx24 LVT buffers alone are 27% of the tile. Leakage is under 1%.
+``runs/power-1.2.rst`` gives the breakdown. The change therefore resizes the
+trees' leaf buffers, which drive 10 to 20 clock pins each, to smaller and
+slower cells (BUFx12f or BUFx16f, RVT or LVT, or BUFx24 RVT). Each leaf takes
+the cell of least power that keeps the mean arrival of the clock pins below
+it within 3 ps, late at SS and early at FF. The trunk and the top's tile
+balance buffers stay as they are. Because the arrivals stay where they were,
+the tile's insertion delay, the port budgets, the clock agreement between the
+tiles and the top's registers and the views stay within the same 3 ps, and
+the tree's structure is unchanged: the same buffers at the same places drive
+the same sinks, in other sizes and flavours.
+
+A change is kept only where every path that it makes worse keeps a guard band
+of setup at SS with OCV and a floor of hold at SS and FF. The stage's timer
+reads sign-off's own constraints and both corners' parasitics, and on the
+start databases it read sign-off's figures (+12.99 ps of setup and +8.08 ps of
+FF hold in the tile, +7.18 and +4.47 ps at the top). The band and the floor
+are therefore the released figure less the 1 ps that release 1.2 may lose,
+with 0.5 ps of setup and 0.2 ps of hold to spare, and never less than 10 ps of
+setup. A path from or to a port keeps 3 ps more of each, because sign-off
+counts a port's budget from the register nearest the mean clock arrival,
+which it picks again on the new tree, and the arrivals may move by up to the
+3 ps tolerance. At the top, a path across a tile's edge keeps the same 3 ps
+more, because the tile's side of it is the view's model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup guard band
+     - Hold floor
+     - From or to a port or a tile
+   * - tile
+     - 12.5 ps (13.0 - 1 + 0.5)
+     - 7.3 ps (8.1 - 1 + 0.2)
+     - 15.5 and 10.3 ps
+   * - top
+     - 10 ps (7.2 - 1 + 0.5, raised to 10)
+     - 3.7 ps (4.5 - 1 + 0.2)
+     - 13 and 6.7 ps
+
+A resized cell keeps its origin inside the old footprint, so no cell moves or
+is legalized, and filler takes the sites that it frees. Only the nets of
+resized cells are routed again. The grid, bump feed points, ports, pins, pin
+order and outline stay as released, and so do the layers that no rerouted
+net reaches (M7 and V6 in the tile, M8, M9, V7 and V8 at the top).

@@ -215,6 +215,12 @@ expect_failure scripts/signoff.sh "a make whose xsim step fails" \
   "^PASS signoff step top_signoff start .* exit 0$" -- \
   env MAKE=$cases/signoff_make.sh SIGNOFF=true bash scripts/signoff.sh $scratch/signoff_build $scratch/missing.odb 1.0
 
+# the power breakdown stops on a missing input rather than report a level without its activity
+expect_failure scripts/power_breakdown.tcl "a level without its workload activity" \
+  "^FAIL power_breakdown: ACTIVITY is not set or not readable$" -- \
+  env LEVEL=fec_tile ODB=$databases/gated.odb SPEF=$cases/gated.sdc ACTIVITY=$scratch/missing/activity.tcl \
+    PORTS=$cases/gated.sdc REPORT=$scratch/breakdown.txt openroad -no_splash -threads 2 -exit scripts/power_breakdown.tcl
+
 # make signoff's first check: a tool that is not on the path stops it before any step
 expect_failure scripts/signoff.sh "a path without the flow's tools" \
   "^FAIL signoff: openroad is not installed$" -- \

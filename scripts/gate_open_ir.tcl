@@ -1,6 +1,7 @@
 # usage: openroad -exit scripts/gate_open_ir.tcl, with LEVEL (fec_tile or fec_decoder), ODB, SPEF, SDC, ACTIVITY
 # (activity/activity.tcl of the level's sign-off run) and OUT (a folder for the results) set in the environment;
-# at the top also TILE_LIB (the tile's typical view) and TILE_RESULT (the tile's own results file)
+# at the top also TILE_LIB (the tile's view in the top's sign-off power run, power/macro0.lib) and TILE_RESULT (the
+# tile's own results file)
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 cd $project

@@ -2,7 +2,7 @@
 set -u
 build=${1:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB [RELEASE]}
 tile_odb=${2:?usage: scripts/signoff.sh BUILD TILE_ECO_ODB [RELEASE]}
-release=${3:-1.1}
+release=${3:-1.2}
 make_cmd=${MAKE:-make}
 # The script's own negative cases in scripts/check_scripts.sh set MAKE to a stand-in that fails one step and
 # SIGNOFF to true; a sign-off build sets neither.
@@ -28,7 +28,7 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 case $release in
-  1.0|1.1) ;;
+  1.0|1.1|1.2) ;;
   *) echo "FAIL signoff: no release $release"; exit 1 ;;
 esac
 
@@ -56,13 +56,21 @@ mk() {
   "$make_cmd" --no-print-directory RELEASE="$release" "$@"
 }
 
-# release 1.1 is signed off from the root of the patched copy, where build is a link to this build folder
+# releases 1.1 and 1.2 are signed off from the root of the patched copy, where build is a link to this build
+# folder
 eco_src=$build/eco/src
 top_signoff() {
-  if [ "$release" = 1.0 ]; then
-    $signoff_cmd run signoff/fec_decoder.toml -j 8
+  case $release in
+    1.0) $signoff_cmd run signoff/fec_decoder.toml -j 8 ;;
+    1.1) (cd "$eco_src" && $signoff_cmd run signoff/fec_decoder_eco.toml -j 8) ;;
+    1.2) (cd "$eco_src" && $signoff_cmd run signoff/fec_decoder_power.toml -j 8) ;;
+  esac
+}
+tile_signoff() {
+  if [ "$release" = 1.2 ]; then
+    $signoff_cmd run signoff/fec_tile_power.toml -j 6
   else
-    (cd "$eco_src" && $signoff_cmd run signoff/fec_decoder_eco.toml -j 8)
+    $signoff_cmd run signoff/fec_tile.toml -j 6
   fi
 }
 xsim() {
@@ -75,21 +83,40 @@ xsim() {
 
 began=$(date +%s)
 
-# phase 1: the top's flow, then the change on its routed database, beside the tile's checks
-{
-  step top_flow mk top-trim TILE_PLACED="$tile_odb"
-  if [ "$release" = 1.1 ]; then
+# phase 1: the top's flow, then the change on its routed database, beside the tile's checks; for release 1.2
+# the tile's recovery and views come first beside the top's flow, and the top's recovery waits for both
+top_chain() {
+  step top_flow mk top-trim TILE_PLACED="$tile_odb" || return 1
+  if [ "$release" != 1.0 ]; then
     step eco_source mk eco-source && step eco_synth mk eco-synth && step top_eco mk top-readback TILE_PLACED="$tile_odb" &&
       step top_eco_hold mk top-readback-hold TILE_PLACED="$tile_odb" &&
       step top_eco_trim mk top-readback-trim TILE_PLACED="$tile_odb" &&
       step top_eco_setup mk top-readback-setup TILE_PLACED="$tile_odb"
   fi
-} &
-{
-  step tile_signoff $signoff_cmd run signoff/fec_tile.toml -j 6
+}
+tile_checks() {
+  step tile_signoff tile_signoff
   step mutant_miter mk mutant-miter
-} &
-wait
+}
+if [ "$release" = 1.2 ]; then
+  { step tile_power mk tile-power && step tile_views mk top-power-views; } &
+  tile_pid=$!
+  top_chain &
+  top_pid=$!
+  wait $tile_pid
+  tile_status=$?
+  wait $top_pid
+  top_status=$?
+  tile_checks &
+  if [ "$tile_status" -eq 0 ] && [ "$top_status" -eq 0 ]; then
+    step top_power mk top-power
+  fi
+  wait
+else
+  top_chain &
+  tile_checks &
+  wait
+fi
 step xsim xsim
 
 # phase 2: the top's checks
@@ -97,6 +124,9 @@ step xsim xsim
   step top_signoff top_signoff
   step measures mk measures
   step ir_maps mk ir-maps
+  if [ "$release" = 1.2 ]; then
+    step power_breakdown mk power-breakdown
+  fi
 } &
 step scan_sim mk scan-sim &
 {
@@ -107,8 +137,11 @@ wait
 
 ended=$(date +%s)
 expected="top_flow tile_signoff mutant_miter xsim top_signoff measures ir_maps scan_sim flat_timing views"
-if [ "$release" = 1.1 ]; then
+if [ "$release" != 1.0 ]; then
   expected="$expected eco_source eco_synth top_eco top_eco_hold top_eco_trim top_eco_setup"
+fi
+if [ "$release" = 1.2 ]; then
+  expected="$expected tile_power tile_views top_power power_breakdown"
 fi
 failed=0
 for name in $expected; do

@@ -80,8 +80,8 @@ top-image-routed:
 	convert runs/fec_decoder_routed.png -resize 1200x400 -colors 128 PNG8:runs/fec_decoder_routed.png
 
 tile-image-routed:
-	@test -f $(TILE_ECO_RESULTS)/6_final.odb || { echo "no routed tile at $(TILE_ECO_RESULTS)/6_final.odb"; exit 1; }
-	IMAGE=runs/fec_tile_routed.png $(IMAGE_RUN) -db $(TILE_ECO_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
+	@test -f $(TILE_RELEASE_RESULTS)/6_final.odb || { echo "no routed tile at $(TILE_RELEASE_RESULTS)/6_final.odb"; exit 1; }
+	IMAGE=runs/fec_tile_routed.png $(IMAGE_RUN) -db $(TILE_RELEASE_RESULTS)/6_final.odb flow/fec_decoder/image.tcl
 	convert runs/fec_tile_routed.png -resize 300x600 -colors 128 PNG8:runs/fec_tile_routed.png
 
 .PHONY: top-cts top-grt top-route top-final
