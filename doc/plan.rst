@@ -576,7 +576,12 @@ balance buffers stay as they are. Because the arrivals stay where they were,
 the tile's insertion delay, the port budgets, the clock agreement between the
 tiles and the top's registers and the views stay within the same 3 ps, and
 the tree's structure is unchanged: the same buffers at the same places drive
-the same sinks, in other sizes and flavours.
+the same sinks, in other sizes and flavours. The tiles' flops and the top's
+registers must agree within 30 ps at SS, and release 1.1 left +27.6 ps on
+``clk`` and -27.7 ps on ``tx_clk``, so each clock's registers also keep their
+mean arrival within 0.5 ps of where it was, against the tiles' clock pins at
+the top. Where the mean leans further, the changed leaves that lean furthest
+the same way take the other one of their footprint's LVT and RVT flavours.
 
 A change is kept only where every path that it makes worse keeps a guard band
 of setup at SS with OCV and a floor of hold at SS and FF. The stage's timer

@@ -31,8 +31,10 @@ proc clock_cell {master} {
 
 # the trees, from each clock port: parent and children of every clock cell, and the clock pins that each drives
 set parent [dict create]
+set root [dict create]
 set children [dict create]
 set sinks [dict create]
+set clock_pins [dict create]
 set order {}
 foreach clock $::env(ECO_CLOCKS) {
   set frontier [list [list [$block findNet $clock] ""]]
@@ -48,6 +50,7 @@ foreach clock $::env(ECO_CLOCKS) {
         if {[clock_cell $master] && [[$iterm getMTerm] getName] ne "SE" && [[$iterm getMTerm] getName] ne "ENA"} {
           if {[dict exists $parent $name]} continue
           dict set parent $name $driver
+          dict set root $name $clock
           dict lappend children $driver $name
           lappend order $name
           foreach output [$inst getITerms] {
@@ -57,6 +60,7 @@ foreach clock $::env(ECO_CLOCKS) {
           }
         } elseif {[$master isSequential] || [$master isBlock]} {
           dict lappend sinks $driver "$name/[[$iterm getMTerm] getName]"
+          dict lappend clock_pins $clock [list "$name/[[$iterm getMTerm] getName]" [$master isBlock]]
         }
       }
     }
@@ -150,6 +154,72 @@ foreach name $order {
 }
 puts "$prefix: [llength $candidates] cells tried, $near left as they are for paths near the guard band or the floor"
 
+# The registers of each clock keep their mean arrival at SS where it was against the tiles' clock pins (or
+# against nothing in the tile), since the tiles' flops and the top's registers must agree within 30 ps, with
+# little room left. While the mean leans more than ECO_CLOCK_CENTER, the changed cell whose own pins lean
+# furthest the same way takes the other one of its footprint's LVT and RVT flavours, if that brings the mean
+# nearer.
+proc lean {clock} {
+  set registers 0.0
+  set count 0
+  set blocks 0.0
+  set block_count 0
+  foreach item [dict get $::clock_pins $clock] {
+    lassign $item pin block
+    set moved [expr {[get_property [sta::find_pin $pin] arrival_max_rise] - [dict get $::late0 $pin]}]
+    if {$block} {
+      set blocks [expr {$blocks + $moved}]
+      incr block_count
+    } else {
+      set registers [expr {$registers + $moved}]
+      incr count
+    }
+  }
+  return [expr {$registers / $count - ($block_count ? $blocks / $block_count : 0.0)}]
+}
+
+proc late_shift {name} {
+  set sum 0.0
+  set pins [dict get $::below $name]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta::find_pin $pin] arrival_max_rise] - [dict get $::late0 $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc center {} {
+  foreach clock $::env(ECO_CLOCKS) {
+    set tried {}
+    while {1} {
+      set offset [lean $clock]
+      if {abs($offset) <= $::env(ECO_CLOCK_CENTER)} break
+      set pick ""
+      set most 0.0
+      foreach name $::candidates {
+        if {[lsearch -exact $tried $name] >= 0 || [dict get $::root $name] ne $clock} continue
+        set cell [[[$::block findInst $name] getMaster] getName]
+        if {$cell eq [dict get $::original $name]} continue
+        set moved [late_shift $name]
+        if {$moved * $offset > 0 && abs($moved) > $most} {
+          set pick $name
+          set most [expr {abs($moved)}]
+        }
+      }
+      if {$pick eq ""} break
+      lappend tried $pick
+      set inst [$::block findInst $pick]
+      set cell [[$inst getMaster] getName]
+      set twin [regsub {_(R|L)$} $cell [expr {[string match *_R $cell] ? "_L" : "_R"}]]
+      if {[$::db findMaster $twin] eq "NULL"} continue
+      $inst swapMaster [$::db findMaster $twin]
+      if {abs([lean $clock]) >= abs($offset) || [lindex [shift $pick] 0] > $::tolerance} {
+        $inst swapMaster [$::db findMaster $cell]
+      }
+    }
+    puts [format "%s: %s registers lean %+.2f ps against the tiles' clock pins at SS" $::prefix $clock [lean $clock]]
+  }
+}
+
 # Every candidate first takes the first cell of the list, which also lightens its driver's load; then each
 # takes, twice over, the first cell of the list that keeps its own pins within the tolerance, or else the one
 # that comes nearest.
@@ -190,6 +260,8 @@ foreach pass {1 2} {
   }
   puts [format "%s: pass %d, %d cells changed, setup %.2f ps, hold %.2f ps" $prefix $pass $changed [worst max] [worst min]]
 }
+
+center
 
 # A path that a change makes worse keeps the guard band of setup and the floor of hold, and a path from or to
 # a port or a tile keeps the port allowance above them: sign-off counts a port's budget from the register
@@ -436,6 +508,8 @@ foreach pass {1 2} {
   puts [format "%s: flavour pass %d, %d cells changed, clock pins within %.2f ps, setup %.2f ps, hold %.2f ps" \
     $prefix $pass $changed [worst_shift] [worst max] [worst min]]
 }
+
+center
 
 # the guard band and the floor on the routed wires; cells on the clocks of a path that still breaks them go
 # back to their own cell, and their nets are routed once more
