@@ -95,9 +95,9 @@ CI_TILE_PLACED = $(CI_WORK)/fec_tile/results/asap7/fec_tile/base/3_3_place_gp.od
 CI_TOP_NETLIST = $(CI_WORK)/fec_decoder/results/asap7/fec_decoder/base/1_2_yosys.v
 
 # Two independent branches side by side, each log printed whole when its branch ends: the function checks
-# (6 threads), release 1.1's among them from the patched copy with the lock of release 1.2's, and the layout
-# checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants, so it follows the function
-# checks. Inside each branch every make runs serially (-j1), as in a plain make.
+# (6 threads), release 1.1's among them from the patched copy with the lock and design of release 1.2's, and
+# the layout checks (the flow's 8 threads, then 6). check-scripts reads the tile's CI mutants, so it follows
+# the function checks. Inside each branch every make runs serially (-j1), as in a plain make.
 .PHONY: ci ci-function ci-layout
 
 ci:
@@ -110,8 +110,8 @@ ci-function:
 	$(MAKE) -j1 eco-source
 	cd $(ECO_SRC) && signoff run signoff/fec_decoder_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/ci_eco -j 6
-	signoff run signoff/fec_tile_power.toml --only lock --out $(BUILD)/ci_tile_power
-	cd $(ECO_SRC) && signoff run signoff/fec_decoder_power.toml --only lock --out build/ci_power
+	signoff run signoff/fec_tile_power.toml --only lock,design --out $(BUILD)/ci_tile_power
+	cd $(ECO_SRC) && signoff run signoff/fec_decoder_power.toml --only lock,design --out build/ci_power
 	$(MAKE) -j1 xsim
 	$(MAKE) -j1 check-scripts
 

@@ -74,6 +74,7 @@ READBACK_HOLD_LISTS = $(CURDIR)/$(BUILD)/flat_timing/readback_lists
 top-readback-hold:
 	rm -rf $(READBACK_HOLD_LISTS) $(TOP_READBACK_HOLD_RESULTS)/6_1_fill.odb $(TOP_READBACK_HOLD_RESULTS)/6_final.odb
 	-$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_READBACK_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_READBACK_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  FLAT_TIMING_LOGS=$(BUILD)/flat_timing/readback FLAT_BOUNDARY_DIR=$(READBACK_HOLD_LISTS)
 	for list in func_SS func_FF shift_SS shift_FF; do \
 	  test -f $(READBACK_HOLD_LISTS)/$$list.txt || { echo "no flat timing list $(READBACK_HOLD_LISTS)/$$list.txt"; exit 1; }; \
@@ -122,6 +123,7 @@ READBACK_SETUP_LISTS = $(CURDIR)/$(BUILD)/flat_timing/readback_setup_lists
 top-readback-setup:
 	rm -rf $(READBACK_SETUP_LISTS) $(TOP_READBACK_SETUP_RESULTS)/6_1_fill.odb $(TOP_READBACK_SETUP_RESULTS)/6_final.odb
 	-$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_READBACK_TRIM_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_READBACK_TRIM_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  FLAT_TIMING_LOGS=$(BUILD)/flat_timing/readback_trim FLAT_SETUP_DIR=$(READBACK_SETUP_LISTS) FLAT_SETUP_MARGIN=10
 	for list in func_SS func_FF shift_SS shift_FF; do \
 	  test -f $(READBACK_SETUP_LISTS)/$$list.setup || { echo "no flat setup list $(READBACK_SETUP_LISTS)/$$list.setup"; exit 1; }; \

@@ -139,6 +139,7 @@ BOUNDARY_LISTS = $(CURDIR)/$(BUILD)/flat_timing/boundary
 top-boundary: top-eco
 	rm -rf $(BOUNDARY_LISTS)
 	-$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  FLAT_TIMING_LOGS=$(BUILD)/flat_timing/eco FLAT_BOUNDARY_DIR=$(BOUNDARY_LISTS)
 	for list in func_SS func_FF shift_SS shift_FF; do \
 	  test -f $(BOUNDARY_LISTS)/$$list.txt || { echo "no flat timing list $(BOUNDARY_LISTS)/$$list.txt"; exit 1; }; \
