@@ -10,7 +10,7 @@ TILE_POWER_ORFS = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=power,$(TILE_ECO_ORFS))
 # allowance that a path from or to a port keeps above both, in ps; doc/plan.rst derives them.
 TILE_POWER_GUARD = 12.5
 TILE_POWER_HOLD_FLOOR = 7.3
-POWER_PORT_ALLOWANCE = 3
+POWER_PORT_ALLOWANCE = 1
 POWER_CLOCK_CELLS = BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_R
 
 .PHONY: tile-power-slack tile-power
