@@ -455,16 +455,26 @@ proc route_changes {changes} {
   }
 }
 
-# the routed wires, extracted as the final report does, for both corners
-if {[env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL]} {
-  source $::env(PRE_FINAL_REPORT_TCL)
-}
-define_process_corner -ext_model_index 0 X
+# The routed wires, extracted as the final report does, for both corners. Extraction rewrites the wires in
+# the database that it reads, so it runs in a session of its own on a copy.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/power_clock.spef
+  set routed $::env(RESULTS_DIR)/power_clock_routed.odb
+  set spef $::env(RESULTS_DIR)/power_clock.spef
+  set script $::env(RESULTS_DIR)/power_clock_extract.tcl
+  write_db $routed
+  set stream [open $script w]
+  puts $stream "read_db $routed"
+  if {[env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL]} {
+    puts $stream "source $::env(PRE_FINAL_REPORT_TCL)"
+  }
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $spef"
+  close $stream
+  exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) $script > $::env(RESULTS_DIR)/power_clock_extract.log 2>@1
+  file delete $routed
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/power_clock.spef
+    read_spef -corner $corner $spef
   }
 }
 
