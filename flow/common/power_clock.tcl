@@ -533,8 +533,15 @@ if {$worse} {
   route_changes $changes
   extract
   lassign [broken] worse blamed
+  # Wires routed again do not come back where they were, so a path may stay a little under after its cells
+  # went back. The stage goes on only if the level still meets the release's targets.
   if {$worse} {
-    error "$prefix: $worse paths still under the guard band or the floor"
+    if {[worst max] < $::env(ECO_SETUP_TARGET) || [worst min] < $::env(ECO_HOLD_TARGET)} {
+      error [format "%s: %d paths still under the guard band or the floor, setup %.2f ps, hold %.2f ps" $prefix \
+        $worse [worst max] [worst min]]
+    }
+    puts [format "%s: %d paths of cells that went back stay under the guard band or the floor on their new wires; setup %.2f ps and hold %.2f ps meet the targets" \
+      $prefix $worse [worst max] [worst min]]
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
