@@ -21,6 +21,12 @@ run changes it in one place. Neither level is signed off. The sign-off
 command gives SIGNOFF OPEN at both, for the reasons listed under
 `Open items`_.
 
+Version 1.2 takes power back from the layout of both levels (:doc:`plan`,
+section Release 1.2) with the ports, pins, outline and power grid of 1.1. Its
+release build is under way, and only the tile's views of it are written so
+far (run tile-15 ``power``). They are given in `Release 1.2 tile views`_; the
+other figures of this document remain release 1.1's until the build ends.
+
 Placement
 ---------
 
@@ -290,6 +296,42 @@ and it lies inside the budgets of the block.
      - 98.3
      - 81.3
      - tile-12
+
+Release 1.2 tile views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's clock trees keep their structure in version 1.2, and their leaf
+buffers take smaller and slower cells that keep the arrivals within a few ps
+of release 1.1's. The views of run tile-15 ``power`` show this:
+
+.. list-table:: Tile views, release 1.1 (tile-12) and 1.2 (tile-15 power)
+   :header-rows: 1
+
+   * - Figure
+     - SS, 1.1 / 1.2
+     - TT, 1.1 / 1.2
+     - FF, 1.1 / 1.2
+   * - ``clk`` insertion, view mean (ps)
+     - 211.6 / 211.1
+     - 164.5 / 163.1
+     - 137.5 / 135.6
+   * - ``tx_clk`` insertion, view mean (ps)
+     - 105.2 / 104.1
+     - 84.4 / 83.4
+     - 72.6 / 71.8
+   * - clock-to-output from ``clk``, least and most over the outputs (ps)
+     - 313.7 to 380.9 / 313.3 to 380.5
+     - not read
+     - 197.6 to 229.4 / 197.3 to 229.1
+   * - clock-to-output from ``tx_clk`` (ps)
+     - 213.3 to 377.0 / 213.3 to 377.0
+     - not read
+     - 130.3 to 207.9 / 130.4 to 205.9
+
+The clock-to-output figures are each arc's first table entry (least input
+slew and load). At TT on the workload the 1.2 tile draws 15.61 mW against
+16.69 mW (``scripts/power_breakdown.tcl`` with release 1.1's workload
+activity; the tile's own 1.2 sign-off run gives the release figure).
 
 Port budgets
 ------------

@@ -590,11 +590,11 @@ start databases it read sign-off's figures (+12.99 ps of setup and +8.08 ps of
 FF hold in the tile, +7.18 and +4.47 ps at the top). The band and the floor
 are therefore the released figure less the 1 ps that release 1.2 may lose,
 with 0.5 ps of setup and 0.2 ps of hold to spare, and never less than 10 ps of
-setup. A path from or to a port keeps 3 ps more of each, because sign-off
+setup. A path from or to a port keeps 1 ps more of each, because sign-off
 counts a port's budget from the register nearest the mean clock arrival,
-which it picks again on the new tree, and the arrivals may move by up to the
-3 ps tolerance. At the top, a path across a tile's edge keeps the same 3 ps
-more, because the tile's side of it is the view's model.
+which it picks again on the new tree, and each clock's mean stays within about
+1 ps of where it was (below). At the top, a path across a tile's edge keeps
+the same 1 ps more, because the tile's side of it is the view's model.
 
 .. list-table::
    :header-rows: 1
@@ -606,14 +606,16 @@ more, because the tile's side of it is the view's model.
    * - tile
      - 12.5 ps (13.0 - 1 + 0.5)
      - 7.3 ps (8.1 - 1 + 0.2)
-     - 15.5 and 10.3 ps
+     - 13.5 and 8.3 ps
    * - top
      - 10 ps (7.2 - 1 + 0.5, raised to 10)
      - 3.7 ps (4.5 - 1 + 0.2)
-     - 13 and 6.7 ps
+     - 11 and 4.7 ps
 
 A resized cell keeps its origin inside the old footprint, so no cell moves or
 is legalized, and filler takes the sites that it frees. Only the nets of
-resized cells are routed again. The grid, bump feed points, ports, pins, pin
+resized cells are routed again. The stage then extracts the new wires and
+judges the paths once more, and a cell on the clocks of a path that breaks
+the band or the floor goes back to its own cell and is routed again. The grid, bump feed points, ports, pins, pin
 order and outline stay as released, and so do the layers that no rerouted
 net reaches (M7 and V6 in the tile, M8, M9, V7 and V8 at the top).

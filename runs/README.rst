@@ -445,3 +445,66 @@ and the fix.
      - no routing
      - 3,236 (sign-off)
      - ``release-1.1.rst``
+   * - tile-13 power_clock
+     - release 1.2's clock stage in its first form on tile-12's database, from the working tree ahead of ``95ebe09``: 184 leaves resized, routed, no extraction in the stage
+     - GDS; sign-off FAIL on hold (-27.1 ps at FF on a scan input in ``g_slot[1].u_slot/g_group[2]``), the control mutants and ``record``; power 15.62 mW
+     - +9.6 / 0 sign-off
+     - +19.9 SS / -27.1 FF sign-off
+     - not read
+     - 0
+     - 4,865 (sign-off)
+     - ``power-1.2.rst``
+   * - tile-13 vt
+     - a Vt recovery stage on tile-12's database, one flavour slower where every path through a cell kept the guard band; not kept
+     - stage only; SLVT to LVT on 8,880 cells, then LVT to RVT on 13,475
+     - +11.37 after the first round, -762 after the second (stage's timer)
+     - +8.32 FF (stage's timer)
+     - no routing
+     - no routing
+     - not read
+     - ``power-1.2.rst``
+   * - tile-14 power
+     - the clock stage with its extraction and the guard band of 15 ps, on tile-12's database
+     - routed twice; stopped: one path under the guard band (+13.54 ps, 14.42 before) and one under the hold floor of 7.5 ps (+7.44 ps) after its six leaves went back
+     - +13.52 after the first routing (stage's timer)
+     - +8.17 FF after the first routing (stage's timer)
+     - 0
+     - 0
+     - not read
+     - ``power-1.2.rst``
+   * - top-24 power_try
+     - the top's clock stage without the centering of each clock's mean, on top-22 readback_setup and tile-13's views
+     - stage and routing; 94 leaves resized; flat timing with tile-12: func setup +10.3 ps, FF hold +2.8 ps, tile 6's ``clk`` flops +34.2 ps after the top's registers
+     - +7.19 (stage's timer); flat +10.3
+     - +4.04 FF (stage's timer); flat +2.8
+     - 0
+     - 0
+     - not read
+     - ``power-1.2.rst``
+   * - tile-15 eco
+     - release 1.2 build (``1f9a3f0``); tile's flow and change 6,586 s
+     - GDS; not signed off in this build (release 1.1's tile)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - ``release-1.2.rst``
+   * - tile-15a power
+     - release 1.2 build, the tile's recovery on ``3640e31`` with a port allowance of 3 ps
+     - stopped: 15 pass-through input ports 0.3 ps under the port floor after their leaves went back and were routed again
+     - +13.52 (stage's timer)
+     - +8.20 FF (stage's timer)
+     - 0
+     - 0
+     - not read
+     - ``power-1.2.rst``
+   * - tile-15b power
+     - release 1.2 build, the tile's recovery on ``2bf4bf5``: 179 leaves to BUFx12f RVT, 6 to BUFx16f LVT, database written after an extraction in the same session
+     - GDS; sign-off stopped after ``routing`` (12,254 Min_Area markers on M2 among others) and ``lvs`` (one wire missing from the GDS) had failed; frozen, equiv, slack, clocks pass
+     - +13.52 (stage's timer)
+     - +8.20 FF (stage's timer)
+     - 0 (router)
+     - thousands (sign-off)
+     - not read
+     - ``power-1.2.rst``

@@ -47,8 +47,14 @@ Open
   taken as enables, was stopped by the command's fixed CPU limit of 13 s at frame 2 to 4 on all eight survivors
   in each run from 2026-12-23 to 2026-12-25 (signoff 1.6d). ``make mutant-miter`` stands in and proves all
   eight equivalent (``doc/verification.rst``).
-* ``fec_decoder:levels`` and ``fec_decoder_eco:levels``: the top's level check carries the tile's open
-  verdict.
+* ``fec_tile_power:mutants:control``: the same row for release 1.2's tile, whose RTL and draw are release
+  1.1's.
+* ``fec_decoder:levels``, ``fec_decoder_eco:levels`` and ``fec_decoder_power:levels``: the top's level
+  check carries the tile's open verdict.
+* Release 1.2 (``power-1.2.rst``, ``release-1.2.rst``): the clock-tree recovery stages, their sign-off
+  configurations and the power breakdown are in place, and the release build is running. The tile's
+  recovery gives 15.61 mW against 16.69 mW on release 1.1's workload activity; the top's recovery and both
+  levels' sign-off runs have not ended at this commit.
 * Margins that pass but are slim (run top-22 readback_setup): flat ``scan_en`` setup into the tiles
   +87.8 ps at SS (the tile's own chain of 1.4 ns and the top's tree share the budget; a built tree in the
   tile has not been made), FF hold +4.5 ps at the top and +3.2 ps in flat timing, and flat func setup at SS
@@ -79,6 +85,11 @@ Release 1.1 changes the RTL only through the patches in ``eco/``, so the frozen 
 
 CI
 --
+
+CI passed on ``dff7250`` (release 1.2's stages, with the lock and design checks of its two
+configurations) in a fresh clone with an empty HOME in 21 min 1 s, at low priority beside the release
+build; the later commits change the recovery stage, its settings and documents. The new case of
+``make check-scripts``, the power breakdown without its activity, fails as expected.
 
 CI (``.ci/run``, which calls ``make ci``) passed on ``38e8358`` (release 1.1) in a fresh clone with an
 empty HOME in 16 min 36 s, at low priority beside the release build's second restart, with release 1.1's

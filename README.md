@@ -17,6 +17,25 @@ the IR maps of both rails at both levels are in `runs/` as `*_ir_VDD.png` and
 
 ## Targets and results
 
+Version 1.2 takes power back from the layout of version 1.1, at both levels,
+with the function unchanged (`runs/power-1.2.rst`, and `doc/plan.rst`, section
+Release 1.2). Its release build (`runs/release-1.2.rst`) is running at the
+time of this commit: the tile's figures below come from it (run tile-15,
+commit `2bf4bf5`), and the top's are not measured yet.
+
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Run, commit |
+|---|---|---|---|---|
+| decoder power at TT, workload | 155.3 mW | at most 147.5 mW | not measured yet (eight tiles at 15.61 mW and the top's own cells) | 1.2 build |
+| tile power at TT, tile workload | 16.69 mW | at most 15.85 mW | 15.61 mW (`make power-breakdown` on the 1.2 database with 1.1's activity; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
+| tile setup WNS at SS | +13.0 ps | at least +12.0 ps | +13.52 ps (stage's timer, sign-off's constraints; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
+| tile hold at FF | +8.1 ps | at least +7.1 ps | +8.20 ps (stage's timer; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
+| top / flat setup WNS at SS | +7.2 / +10.8 ps | at least +6.2 / +9.8 ps | not measured yet | 1.2 build |
+| top / flat hold at FF | +4.5 / +3.2 ps | at least +3.5 / +2.2 ps | not measured yet | 1.2 build |
+| SLVT share, tile / top | 25.7% / 16.3% | no higher | tile 25.7% (no cell to SLVT); top not measured yet | 1.2 build, tile-15, `2bf4bf5` |
+| tile insertion delay, `clk` / `tx_clk` at SS | 211.6 / 105.2 ps | as released | 211.1 / 104.1 ps (views) | 1.2 build, tile-15 views, `2bf4bf5` |
+
+The rest of this section gives release 1.1's figures.
+
 Version 1.1 adds configuration read-back to the responses (`doc/interface.rst`,
 section Read-back) as an engineering change on version 1.0's routed top. The
 figures below come from the release build of 1.1 (`runs/release-1.1.rst`): one
@@ -86,8 +105,12 @@ Open:
   one clock edge, on an invariant proved inductive in its own check (381 s),
   beside its bounded check to frame 10 (`doc/verification.rst`). The row was
   tried again on 2026-12-25 and the command stopped as before.
-- `fec_decoder:levels` and `fec_decoder_eco:levels`: carry the tile's open
-  verdict.
+- `fec_tile_power:mutants:control`: the same row for release 1.2's tile,
+  whose RTL and draw are release 1.1's.
+- `fec_decoder:levels`, `fec_decoder_eco:levels` and `fec_decoder_power:levels`:
+  carry the tile's open verdict.
+- Release 1.2: its build is running, and the top's recovery, both levels'
+  sign-off runs and the checks after them have not ended yet.
 
 Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +87.8 ps
 of the shift budget at SS. FF hold is +4.5 ps at the top and +3.2 ps in flat
@@ -110,10 +133,12 @@ The test command is `make ci` (run by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | lock, design, bench, coverage and mutant checks at both levels and on release 1.1's patched copy, the four-state reset simulation, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
-| `make signoff` | every level to GDS, ECOs included, then release 1.1's change on the top, the sign-off command at each level and every project script; it first checks that every tool it calls is installed, matplotlib too |
-| `make signoff RELEASE=1.0` | the same for version 1.0, without the change; the checks after the flow then read 1.0's top |
+| `make ci` | lock, design, bench, coverage and mutant checks at both levels and on release 1.1's patched copy, lock and design of release 1.2's configurations, the four-state reset simulation, the project's checks on bad inputs, the tile through global placement with its constraint and supply checks, the early checks of both levels and the floorplan check |
+| `make signoff` | every level to GDS, ECOs included, then release 1.1's change on the top and release 1.2's power recovery on both levels, the sign-off command at each level and every project script; it first checks that every tool it calls is installed, matplotlib too |
+| `make signoff RELEASE=1.1`, `make signoff RELEASE=1.0` | the same for version 1.1 (without the recovery) or 1.0 (without the change either); the checks after the flow then read that version's databases |
 | `make tile-eco`, `make top-trim` | each level's flow to its version 1.0 sign-off database |
+| `make tile-power`, `make top-power-views`, `make top-power` | release 1.2's clock-tree power recovery on the tile, the tile's 1.2 views, and the recovery on the top (`runs/power-1.2.rst`) |
+| `make power-breakdown` | where each level's power goes, from its sign-off database and run (`scripts/power_breakdown.tcl`) |
 | `make eco-source`, `make eco-synth` | the repository copy with the patches of `eco/` applied and the top's cases regenerated; its synthesis |
 | `make top-readback`, `make top-readback-hold`, `make top-readback-trim`, `make top-readback-setup` | release 1.1's change on 1.0's routed top, in four stages (`runs/eco-1.1.rst`) |
 | `make flat-timing`, `make measures` | flat timing across both levels; the targets that the sign-off command does not measure, `scan_en` at the shift period and the every-gate-open bound |
@@ -172,3 +197,12 @@ mutants, `tool:`), `fec_decoder_eco` SIGNOFF OPEN (open: `levels`). Version
 1.1 is therefore not signed off. `make signoff RELEASE=1.0` still builds and signs off
 version 1.0 from the same Makefile, since the frozen RTL and scripts are
 unchanged and the change lives in `eco/`.
+
+**Version 1.2 is not released yet.** It takes power back from version 1.1's
+layout at both levels as engineering changes (`runs/power-1.2.rst`), and
+`make signoff` now builds it by default. Its build (`runs/release-1.2.rst`)
+runs in a fresh clone into an empty build folder: the tile's flow, release
+1.0's top and release 1.1's change ran at `1f9a3f0` and later commits that
+change none of their files; release 1.1's hold stage and the tile's recovery
+were restarted on fixes (`dff7250`, `2bf4bf5`). The tile's recovery has ended
+(run tile-15); the top's recovery and the checks are running.
