@@ -24,7 +24,7 @@ command gives SIGNOFF OPEN at both, for the reasons listed under
 Version 1.2 takes power back from the layout of both levels (:doc:`plan`,
 section Release 1.2) with the ports, pins, outline and power grid of 1.1. Its
 release build is under way, and only the tile's views of it are written so
-far (run tile-15 ``power``). They are given in `Release 1.2 tile views`_; the
+far (run tile-15 ``power``, commit ``02679b6``). They are given in `Release 1.2 tile views`_; the
 other figures of this document remain release 1.1's until the build ends.
 
 Placement

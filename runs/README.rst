@@ -508,3 +508,12 @@ and the fix.
      - thousands (sign-off)
      - not read
      - ``power-1.2.rst``
+   * - tile-15 power
+     - release 1.2 build, the tile's recovery on ``02679b6``: 179 leaves to BUFx12f RVT, 6 to BUFx16f LVT, extraction in a session of its own
+     - GDS; views written (insertion at SS ``clk`` 211.1, ``tx_clk`` 104.1 ps); sign-off running
+     - +13.52 (stage's timer)
+     - +8.20 FF (stage's timer)
+     - 0
+     - 0
+     - not read
+     - ``release-1.2.rst``

@@ -35,8 +35,11 @@ How the run went
   leaves resized, but its database had been written after an extraction in the same session, which
   rewrites the wires, and its sign-off failed the routing and LVS checks (``power-1.2.rst``, What failed on
   the way). Its sign-off and the top's recovery on its views (run top-25a) were stopped. The fourth, on
-  ``d89e83b``, extracts in a session of its own.
-* The top's recovery and every check after it run on ``d89e83b``, with the patched copy written again on
+  ``d89e83b``, which extracts in a session of its own, was stopped after 40 s for ``02679b6``, which lets the
+  stage go on where a path stays under the band after its cells went back but the level meets the
+  release's targets. The fifth, on ``02679b6``, is run tile-15: 185 leaves resized, with every figure of
+  its log equal to run tile-15b's.
+* The top's recovery and every check after it run on ``02679b6``, with the patched copy written again on
   that commit first.
 
 .. list-table:: Steps
@@ -107,11 +110,26 @@ How the run went
      - stopped at 10:52
      - none
      - ``2bf4bf5``
+   * - ``make tile-power`` (tile-15)
+     - 10:54:17
+     - 1,877 s
+     - 0
+     - ``02679b6``
+   * - ``make top-power-views``
+     - 11:25:34
+     - 115 s
+     - 0
+     - ``02679b6``
+   * - ``make eco-source``, again
+     - 11:27:29
+     - 41 s
+     - 0
+     - ``02679b6``
 
 The tile's recovery
 -------------------
 
-Run tile-15 ``power`` resized 185 of the tile's 263 BUFx24 LVT buffers: 179 to BUFx12f RVT and 6 to BUFx16f
+Run tile-15 ``power`` (on ``02679b6``) resized 185 of the tile's 263 BUFx24 LVT buffers: 179 to BUFx12f RVT and 6 to BUFx16f
 LVT. Of the 212 leaves tried, the other 27 kept their own cell as the one that came nearest; the trunk and 7
 leaves near the guard band or the floor stayed as built. From its log::
 

@@ -21,18 +21,18 @@ Version 1.2 takes power back from the layout of version 1.1, at both levels,
 with the function unchanged (`runs/power-1.2.rst`, and `doc/plan.rst`, section
 Release 1.2). Its release build (`runs/release-1.2.rst`) is running at the
 time of this commit: the tile's figures below come from it (run tile-15,
-commit `2bf4bf5`), and the top's are not measured yet.
+commit `02679b6`), and the top's are not measured yet.
 
 | Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Run, commit |
 |---|---|---|---|---|
 | decoder power at TT, workload | 155.3 mW | at most 147.5 mW | not measured yet (eight tiles at 15.61 mW and the top's own cells) | 1.2 build |
-| tile power at TT, tile workload | 16.69 mW | at most 15.85 mW | 15.61 mW (`make power-breakdown` on the 1.2 database with 1.1's activity; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
-| tile setup WNS at SS | +13.0 ps | at least +12.0 ps | +13.52 ps (stage's timer, sign-off's constraints; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
-| tile hold at FF | +8.1 ps | at least +7.1 ps | +8.20 ps (stage's timer; sign-off running) | 1.2 build, tile-15, `2bf4bf5` |
+| tile power at TT, tile workload | 16.69 mW | at most 15.85 mW | 15.61 mW (`make power-breakdown` on the 1.2 database with 1.1's activity; sign-off running) | 1.2 build, tile-15, `02679b6` |
+| tile setup WNS at SS | +13.0 ps | at least +12.0 ps | +13.52 ps (stage's timer, sign-off's constraints; sign-off running) | 1.2 build, tile-15, `02679b6` |
+| tile hold at FF | +8.1 ps | at least +7.1 ps | +8.20 ps (stage's timer; sign-off running) | 1.2 build, tile-15, `02679b6` |
 | top / flat setup WNS at SS | +7.2 / +10.8 ps | at least +6.2 / +9.8 ps | not measured yet | 1.2 build |
 | top / flat hold at FF | +4.5 / +3.2 ps | at least +3.5 / +2.2 ps | not measured yet | 1.2 build |
-| SLVT share, tile / top | 25.7% / 16.3% | no higher | tile 25.7% (no cell to SLVT); top not measured yet | 1.2 build, tile-15, `2bf4bf5` |
-| tile insertion delay, `clk` / `tx_clk` at SS | 211.6 / 105.2 ps | as released | 211.1 / 104.1 ps (views) | 1.2 build, tile-15 views, `2bf4bf5` |
+| SLVT share, tile / top | 25.7% / 16.3% | no higher | tile 25.7% (no cell to SLVT); top not measured yet | 1.2 build, tile-15, `02679b6` |
+| tile insertion delay, `clk` / `tx_clk` at SS | 211.6 / 105.2 ps | as released | 211.1 / 104.1 ps (views) | 1.2 build, tile-15 views, `02679b6` |
 
 The rest of this section gives release 1.1's figures.
 
@@ -204,5 +204,6 @@ layout at both levels as engineering changes (`runs/power-1.2.rst`), and
 runs in a fresh clone into an empty build folder: the tile's flow, release
 1.0's top and release 1.1's change ran at `1f9a3f0` and later commits that
 change none of their files; release 1.1's hold stage and the tile's recovery
-were restarted on fixes (`dff7250`, `2bf4bf5`). The tile's recovery has ended
-(run tile-15); the top's recovery and the checks are running.
+were restarted on fixes (`dff7250`, then `2bf4bf5`, `d89e83b` and `02679b6`
+for the tile). The tile's recovery has ended (run tile-15, `02679b6`); the
+top's recovery and the checks are running.
