@@ -23,9 +23,12 @@ command gives SIGNOFF OPEN at both, for the reasons listed under
 
 Version 1.2 takes power back from the layout of both levels (:doc:`plan`,
 section Release 1.2) with the ports, pins, outline and power grid of 1.1. Its
-release build is under way, and only the tile's views of it are written so
-far (run tile-15 ``power``, commit ``02679b6``). They are given in `Release 1.2 tile views`_; the
-other figures of this document remain release 1.1's until the build ends.
+build (``runs/release-1.2.rst``, runs tile-15 and top-25 ``power``, commit
+``02679b6``) ended, but version 1.2 is not released: the top's setup at SS is
++6.05 ps against its target of +6.2 ps. The tile's 1.2 views are given in
+`Release 1.2 tile views`_, and the other figures of this document remain
+release 1.1's. In version 1.2 the decoder draws 146.0 mW at TT on the
+workload, and the tile 15.61 mW.
 
 Placement
 ---------

@@ -474,7 +474,7 @@ and the fix.
      - ``power-1.2.rst``
    * - top-24 power_try
      - the top's clock stage without the centering of each clock's mean, on top-22 readback_setup and tile-13's views
-     - stage and routing; 94 leaves resized; flat timing with tile-12: func setup +10.3 ps, FF hold +2.8 ps, tile 6's ``clk`` flops +34.2 ps after the top's registers
+     - stage and routing; 94 leaves resized; flat timing with tile-12: func setup +10.3 ps, FF hold +2.8 ps, tile 6's ``clk`` flops +34.2 ps after the top's registers (+34.5 ps in release 1.1's own flat run)
      - +7.19 (stage's timer); flat +10.3
      - +4.04 FF (stage's timer); flat +2.8
      - 0
@@ -510,10 +510,38 @@ and the fix.
      - ``power-1.2.rst``
    * - tile-15 power
      - release 1.2 build, the tile's recovery on ``02679b6``: 179 leaves to BUFx12f RVT, 6 to BUFx16f LVT, extraction in a session of its own
-     - GDS; views written (insertion at SS ``clk`` 211.1, ``tx_clk`` 104.1 ps); sign-off running
-     - +13.52 (stage's timer)
-     - +8.20 FF (stage's timer)
+     - GDS; whole sign-off with ``--record`` OPEN (27 pass; mutants, ``tool:``), frozen passes (185 resized, 0 moved, 0 added, 585 nets rerouted); power 15.61 mW; views (insertion at SS ``clk`` 211.1, ``tx_clk`` 104.1 ps)
+     - +13.5 / 0 sign-off
+     - +18.4 SS / +7.6 FF sign-off
      - 0
+     - 0
+     - 4,865 (sign-off)
+     - ``release-1.2.rst``
+
+   * - top-25 trim, readback, readback_hold, readback_trim, readback_setup
+     - release 1.2 build: release 1.0's top and release 1.1's change on tile-15 eco (``1f9a3f0`` to ``2bf4bf5``)
+     - GDS; not signed off in this build (releases 1.0 and 1.1)
+     - not read
+     - not read
+     - not read
      - 0
      - not read
+     - ``release-1.2.rst``
+   * - top-25a power
+     - release 1.2 build, the top's recovery on tile-15b's views (``2bf4bf5``)
+     - stopped during routing, with tile-15b
+     - +7.16 before routing (stage's timer)
+     - +4.14 FF before routing (stage's timer)
+     - not read
+     - not reached
+     - not read
+     - ``release-1.2.rst``
+   * - top-25 power
+     - release 1.2 build, the top's recovery on ``02679b6`` with tile-15's views: 94 leaves to BUFx12f RVT
+     - GDS; whole sign-off with ``--record`` OPEN (28 pass; levels open), frozen passes (94 resized, 0 moved, 0 added, 165 nets rerouted); power 146.0 mW; flat timing, measures, scan shift, reset simulation and views pass; **setup +6.05 ps misses release 1.2's target of +6.2 ps**
+     - +6.05 / 0 sign-off; shift +1,375.7; flat +10.3
+     - +26.8 SS / +4.0 FF sign-off; flat +15.4 / +3.1
+     - not read
+     - 0
+     - 3,219 (sign-off)
      - ``release-1.2.rst``

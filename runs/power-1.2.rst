@@ -121,10 +121,13 @@ where it was, against the tiles' clock pins at the top, because the tiles'
 flops and the top's registers must agree within 30 ps and release 1.1 left
 +27.6 ps on ``clk`` and -27.7 ps on ``tx_clk``. Where the mean leans further,
 the changed leaves that lean furthest the same way take the other one of
-their footprint's LVT and RVT flavours. A first form of the top's stage
-without this step (run top-24) left every leaf within 3 ps but the ``clk``
-registers 3 to 4 ps earlier on the whole, and flat timing then read tile 6's
-flops +34.2 ps after them.
+their footprint's LVT and RVT flavours. The step was added after flat
+timing of a first form of the top's stage (run top-24) read tile 6's ``clk``
+flops +34.2 ps after the top's registers. That reading was wrong as a sign of
+a shift: flat timing's agreement lines read release 1.1 itself at +34.5 ps
+there, since they count differently from ``make measures``, which judges the
+30 ps on the views. The step is kept, because it holds each clock's mean
+where it was in either count.
 
 A leaf is tried only if no register below it has a path within 2 ps of the
 guard band or the floor. After the choice, every path that ends under the
@@ -146,6 +149,67 @@ and goes on only if the level still meets release 1.2's targets (setup of
 +12.0 ps and FF hold of +7.1 ps in the tile, +6.2 and +3.5 ps at the top),
 and stops otherwise. The extraction runs in an OpenROAD session of its own on
 a copy of the routed database.
+
+Before and after
+----------------
+
+The release build's breakdown (``make power-breakdown`` on runs tile-15 and
+top-25, with their own sign-off runs' activity), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Tile, 1.1 / 1.2
+     - Top's own cells, 1.1 / 1.2
+   * - clock tree buffers, ``clk``
+     - 4.247 / 3.195
+     - 5.932 / 5.324
+   * - clock tree buffers, ``tx_clk``
+     - 0.437 / 0.413
+     - 1.289 / 1.188
+   * - register clock pins and clock gates
+     - 2.411 / 2.411
+     - 4.008 / 4.008
+   * - registers, data buffers, data logic
+     - 9.594 / 9.595
+     - 10.610 / 10.610
+   * - internal / switching / leakage
+     - 9.749 / 6.780 / 0.158 against 8.684 / 6.772 / 0.157
+     - 15.424 / 6.347 / 0.068 against 14.723 / 6.339 / 0.067
+   * - total
+     - 16.688 / 15.613
+     - 21.839 / 21.130
+
+The decoder's power at TT on the workload is therefore 146.03 mW against
+155.34 mW (sign-off, run top-25 ``power``): 8.60 mW from the eight tiles and
+0.71 mW from the top. All of it comes from the internal power of the resized
+leaf buffers; switching power fell by 8 uW in the tile, from the smaller input
+pins of the new cells. No cell went to SLVT, so the SLVT shares stay 25.7% and
+16.3%.
+
+.. list-table:: Gain and cost of the method
+   :header-rows: 1
+
+   * - Level
+     - Leaves resized
+     - Gain
+     - Setup WNS at SS (sign-off)
+     - Hold at FF (sign-off)
+   * - tile
+     - 185 of 219 (179 to BUFx12f RVT, 6 to BUFx16f LVT)
+     - 1.075 mW (6.4%)
+     - +13.0 to +13.5 ps
+     - +8.1 to +7.6 ps
+   * - top
+     - 94 of 233 (BUFx12f RVT)
+     - 0.709 mW of its own (3.2%)
+     - +7.2 to +6.05 ps (a miss of 0.15 ps against +6.2)
+     - +4.5 to +4.0 ps
+
+At the top, 139 leaves stayed: 4 for paths near the guard band, 21 sent back
+for the path from ``tx_rst_n`` (at 5.57 ps against 7.16 ps before), and the
+rest because no cell kept their pins within the tolerance.
 
 Guard band and floor
 --------------------

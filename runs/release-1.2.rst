@@ -39,8 +39,12 @@ How the run went
   stage go on where a path stays under the band after its cells went back but the level meets the
   release's targets. The fifth, on ``02679b6``, is run tile-15: 185 leaves resized, with every figure of
   its log equal to run tile-15b's.
-* The top's recovery and every check after it run on ``02679b6``, with the patched copy written again on
-  that commit first.
+* The top's recovery and every check after it ran on ``02679b6``, with the patched copy written again on
+  that commit first. The two new configurations' sign-off runs were their first whole runs and were made
+  with ``--record``, which wrote their rows of ``runs/signoff.csv``; ``scripts/signoff.sh`` passes no
+  ``--record``. The rest ran as ``scripts/signoff.sh`` runs it for release 1.2, in 4,081 s from the
+  second ``make eco-source`` (11:27:29 to 12:35:30), and every step exited 0. From the clone to the last
+  step the build took 6 h 53 min.
 
 .. list-table:: Steps
    :header-rows: 1
@@ -149,3 +153,84 @@ The tile's views give its insertion delay at SS, TT and FF as ``clk`` 211.1, 163
 release 1.1's tile. ``scripts/power_breakdown.tcl`` on the tile's 1.2 database, with the workload activity
 of release 1.1's tile sign-off (the same RTL and bench), reads 15.613 mW against 16.688 mW; the tile's own
 sign-off run gives the release figure.
+   * - tile's sign-off (``signoff run signoff/fec_tile_power.toml --record``)
+     - 11:28:10
+     - 676 s
+     - 0 (SIGNOFF OPEN)
+     - ``02679b6``
+   * - ``make mutant-miter``
+     - 11:39:26
+     - 610 s
+     - 0
+     - ``02679b6``
+   * - ``make top-power`` (top-25)
+     - 11:28:10
+     - 1,744 s
+     - 0
+     - ``02679b6``
+   * - ``make xsim``
+     - 11:57:14
+     - 68 s
+     - 0
+     - ``02679b6``
+   * - top's sign-off (``signoff run signoff/fec_decoder_power.toml --record``, patched copy)
+     - 11:58:22
+     - 1,743 s
+     - 0 (SIGNOFF OPEN)
+     - ``02679b6``
+   * - ``make flat-timing``, then ``make views``
+     - 11:58:22
+     - 874 s, 190 s
+     - 0, 0
+     - ``02679b6``
+   * - ``make scan-sim``
+     - 11:58:22
+     - 1,827 s
+     - 0
+     - ``02679b6``
+   * - ``make measures``, ``make ir-maps``, ``make power-breakdown``
+     - 12:27:25
+     - 414 s, 6 s, 65 s
+     - 0, 0, 0
+     - ``02679b6``
+
+The top's recovery
+------------------
+
+Run top-25 ``power`` resized 94 of the top's 233 BUFx24 LVT leaves, all to BUFx12f RVT. From its log::
+
+    power_clock: before setup 7.16 ps, hold 4.47 ps
+    power_clock: 229 cells tried, 4 left as they are for paths near the guard band or the floor
+    power_clock: clk registers lean +0.68 ps against the tiles' clock pins at SS
+    power_clock: tx_clk registers lean +1.40 ps against the tiles' clock pins at SS
+    power_clock: setup path from tx_rst_n to tx_valid[0]$_SDFF_PN0_/D at 5.57 ps, 7.16 before
+    power_clock: round 1, 1 paths under the guard band or the floor made worse, 21 cells undone
+    power_clock: routed, clock pins within 4.00 ps of where they were, setup 7.16 ps, hold 4.04 ps
+    power_clock: clk registers lean +0.47 ps against the tiles' clock pins at SS
+    power_clock: tx_clk registers lean +0.76 ps against the tiles' clock pins at SS
+    power_clock: 94 cells resized, clock pins within 4.00 ps of where they were, setup 7.16 ps, hold 4.04 ps
+
+Results
+-------
+
+* ``fec_tile_power`` (run tile-15): SIGNOFF OPEN, 27 checks pass, only the control mutants open (the
+  ``tool:`` row; the command's pdr runs stopped at frame 2 to 4 as before). Power 15.61 mW, setup +13.5 ps
+  at SS, hold +18.4 ps at SS and +7.6 ps at FF, frozen passes (185 resized, 0 moved, 0 added, 585 nets
+  rerouted), IR drop 0.268%. Excerpt: ``fec_tile_power_signoff.txt``.
+* ``fec_decoder_power`` (run top-25): SIGNOFF OPEN, 28 checks pass, only ``levels`` open. Power 146.0 mW,
+  setup +6.05 ps at SS, hold +26.8 ps at SS and +4.0 ps at FF, frozen passes (94 resized, 0 moved, 0 added,
+  165 nets rerouted), IR drop 1.09%, throughput 544.0 Gb/s. Excerpt: ``fec_decoder_power_signoff.txt``.
+* The top's setup misses release 1.2's target of +6.2 ps by 0.15 ps. Sign-off's worst path runs from
+  ``rst_n`` into ``g_lane[0].u_counters/count[21]``, with the port budget counted from
+  ``g_lane[7].u_pipeline/pos_data[31]``; the stage's timer counted it from release 1.1's pick,
+  ``pos_data[55]``, and read +7.16 ps. The row ``power_recovery_top_setup`` in ``signoff/pending`` holds it.
+* Flat timing passes both modes: func setup +10.3 ps at SS, hold +15.4 ps at SS and +3.1 ps at FF; shift
+  setup +729.5 ps, ``scan_en`` setup +86.9 ps at SS and hold +35.2 ps at FF.
+* ``make measures`` passes: SLVT share 25.7% and 16.3%; clock agreement ``clk`` +0.4 to +26.9 ps and
+  ``tx_clk`` -29.3 to -8.4 ps; ``scan_en`` at 5 ns hold +22.2 ps (tile) and +25.9 ps (top) at FF; every gate
+  open, IR drop 0.270% and 0.248% (tile), 1.051% and 1.171% (top), 1.463% and 1.529% for both levels at
+  1.25x. The top's every-gate-open analysis now reads the tile as the sign-off power run does
+  (``power/macro0.lib``): its workload power is 147.95 mW against sign-off's 146.03 mW, since it reads the
+  mode's constraints, whose port loads differ from sign-off's power check.
+* ``make scan-sim`` passes on all 5 chains of the tile and all 20 chains of the top; ``make xsim`` passes;
+  ``make views`` wrote both levels' views; ``make ir-maps`` redrew the maps in ``runs/``.

@@ -40,3 +40,30 @@ fec_tile,setup_slack_ns,0.012995
 fec_tile,synth_cells,34988
 fec_tile,timed_endpoints,13205
 fec_tile,wire_length_um,339797
+fec_tile_power,cell_area_um2,4864.92
+fec_tile_power,core_area_um2,9640.88
+fec_tile_power,die_area_um2,10088.2
+fec_tile_power,excepted_endpoints,1026
+fec_tile_power,exceptions,3
+fec_tile_power,hold_slack_ns,0.007649
+fec_tile_power,max_delays_ns,5
+fec_tile_power,period_ns,0.941
+fec_tile_power,power_mw,15.6131
+fec_tile_power,setup_slack_ns,0.013519
+fec_tile_power,synth_cells,34988
+fec_tile_power,timed_endpoints,13205
+fec_tile_power,wire_length_um,339810
+fec_decoder_power,bench_throughput_gbps,544
+fec_decoder_power,cell_area_um2,3219.23
+fec_decoder_power,core_area_um2,109886
+fec_decoder_power,die_area_um2,111721
+fec_decoder_power,excepted_endpoints,1026
+fec_decoder_power,exceptions,3
+fec_decoder_power,hold_slack_ns,0.004039
+fec_decoder_power,max_delays_ns,5
+fec_decoder_power,period_ns,0.941
+fec_decoder_power,power_mw,146.034
+fec_decoder_power,setup_slack_ns,0.006046
+fec_decoder_power,synth_cells,13596
+fec_decoder_power,timed_endpoints,30093
+fec_decoder_power,wire_length_um,206423

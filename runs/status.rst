@@ -51,14 +51,16 @@ Open
   1.1's.
 * ``fec_decoder:levels``, ``fec_decoder_eco:levels`` and ``fec_decoder_power:levels``: the top's level
   check carries the tile's open verdict.
-* Release 1.2 (``power-1.2.rst``, ``release-1.2.rst``): the clock-tree recovery stages, their sign-off
-  configurations and the power breakdown are in place, and the release build is running. The tile's
-  recovery gives 15.61 mW against 16.69 mW on release 1.1's workload activity; the top's recovery and both
-  levels' sign-off runs have not ended at this commit.
-* Margins that pass but are slim (run top-22 readback_setup): flat ``scan_en`` setup into the tiles
-  +87.8 ps at SS (the tile's own chain of 1.4 ns and the top's tree share the budget; a built tree in the
-  tile has not been made), FF hold +4.5 ps at the top and +3.2 ps in flat timing, and flat func setup at SS
-  +10.8 ps on the path from ``rst_n`` into tile 0, whose only cell that was not SLVT is now SLVT.
+* Release 1.2 (``power-1.2.rst``, ``release-1.2.rst``) is built but not released. Its build ran in a fresh
+  clone into an empty build folder, but began before the recovery existed and went on across five fixes;
+  its last steps ran on ``02679b6`` and all exited 0. The decoder draws 146.0 mW against 155.3 mW and the
+  tile 15.61 mW against 16.69 mW. The tile (run tile-15) gives SIGNOFF OPEN with only its control mutants
+  open, the top (run top-25) SIGNOFF OPEN with only ``levels`` open. One target is missed:
+  ``power_recovery_top_setup``, the top's setup at SS of +6.05 ps against +6.2 ps.
+* Margins that pass but are slim (run top-25 power, release 1.2's build; release 1.1's in parentheses):
+  flat ``scan_en`` setup into the tiles +86.9 ps at SS (+87.8; the tile's own chain of 1.4 ns and the top's
+  tree share the budget), FF hold +4.0 ps at the top (+4.5) and +3.1 ps in flat timing (+3.2), flat func
+  setup at SS +10.3 ps (+10.8), and the clock agreement of ``tx_clk`` at -29.3 ps against 30 (-27.7).
 * The top's every-gate-open VDD figure is not a bound: the project's analysis reads the workload's VDD drop
   lower than the sign-off command (1.069% against 1.12%).
 

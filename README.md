@@ -19,20 +19,32 @@ the IR maps of both rails at both levels are in `runs/` as `*_ir_VDD.png` and
 
 Version 1.2 takes power back from the layout of version 1.1, at both levels,
 with the function unchanged (`runs/power-1.2.rst`, and `doc/plan.rst`, section
-Release 1.2). Its release build (`runs/release-1.2.rst`) is running at the
-time of this commit: the tile's figures below come from it (run tile-15,
-commit `02679b6`), and the top's are not measured yet.
+Release 1.2). The figures below come from its build (`runs/release-1.2.rst`,
+runs tile-15 and top-25 on `02679b6`). The decoder draws 146.0 mW against
+155.3 mW, 6.0% less, and every target is met but one: the top's setup WNS at
+SS is +6.05 ps against the target of +6.2 ps, so version 1.2 is not released.
 
-| Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Run, commit |
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Run |
 |---|---|---|---|---|
-| decoder power at TT, workload | 155.3 mW | at most 147.5 mW | not measured yet (eight tiles at 15.61 mW and the top's own cells) | 1.2 build |
-| tile power at TT, tile workload | 16.69 mW | at most 15.85 mW | 15.61 mW (`make power-breakdown` on the 1.2 database with 1.1's activity; sign-off running) | 1.2 build, tile-15, `02679b6` |
-| tile setup WNS at SS | +13.0 ps | at least +12.0 ps | +13.52 ps (stage's timer, sign-off's constraints; sign-off running) | 1.2 build, tile-15, `02679b6` |
-| tile hold at FF | +8.1 ps | at least +7.1 ps | +8.20 ps (stage's timer; sign-off running) | 1.2 build, tile-15, `02679b6` |
-| top / flat setup WNS at SS | +7.2 / +10.8 ps | at least +6.2 / +9.8 ps | not measured yet | 1.2 build |
-| top / flat hold at FF | +4.5 / +3.2 ps | at least +3.5 / +2.2 ps | not measured yet | 1.2 build |
-| SLVT share, tile / top | 25.7% / 16.3% | no higher | tile 25.7% (no cell to SLVT); top not measured yet | 1.2 build, tile-15, `02679b6` |
-| tile insertion delay, `clk` / `tx_clk` at SS | 211.6 / 105.2 ps | as released | 211.1 / 104.1 ps (views) | 1.2 build, tile-15 views, `02679b6` |
+| decoder power at TT, workload | 155.3 mW | at most 147.5 mW | 146.0 mW (tiles 124.9, top's own cells 21.13) | top-25 power sign-off |
+| tile power at TT, tile workload | 16.69 mW | at most 15.85 mW | 15.61 mW (clock network 3.70 mW against 4.78) | tile-15 power sign-off |
+| setup WNS at SS, tile / top / flat func | +13.0 / +7.2 / +10.8 ps | at least +12.0 / +6.2 / +9.8 ps | +13.5 / **+6.05** / +10.3 ps | sign-off of both; `make flat-timing` |
+| hold at FF, tile / top / flat | +8.1 / +4.5 / +3.2 ps | at least +7.1 / +3.5 / +2.2 ps | +7.6 / +4.0 / +3.1 ps | sign-off of both; `make flat-timing` |
+| hold at SS, tile / top / flat | +19.9 / +29.4 / +16.0 ps | positive | +18.4 / +26.8 / +15.4 ps | sign-off of both; `make flat-timing` |
+| SLVT share, tile / top | 25.7% / 16.3% | no higher | 25.7% / 16.3% (no cell to SLVT) | `make measures` |
+| clock agreement, tile flops against top registers at SS | clk +1.2 to +27.6, tx_clk -27.7 to -6.8 ps | within 30 ps | clk +0.4 to +26.9, tx_clk -29.3 to -8.4 ps | `make measures` |
+| port skew, tile / top | 37.4 / 36.9 ps | 47.05 ps | 37.6 / 37.5 ps | sign-off of both |
+| `scan_en` at 5 ns: tile / top hold at FF; flat setup at SS | +24.1 / +48.5 ps; +87.8 ps | positive | +22.2 / +25.9 ps; +86.9 ps | `make measures`, `make flat-timing` |
+| IR drop, sign-off workload, tile / top | 0.272% / 1.12% | 0.4% / 2.0% | 0.268% / 1.09% | sign-off of both |
+| IR drop, every gate open, tile / top; both at 1.25x | 0.274% / 1.083%, 1.224%; 1.552%, 1.589% | 0.4% / 2.0%; 3% | 0.270% / 1.051%, 1.171%; 1.463%, 1.529% | `make measures` |
+| changes, tile / top | none | grid, ports, pins, pin order, outline, placement and logic kept | all kept; 185 / 94 cells resized, 0 moved, 0 added, 585 / 165 nets rerouted | sign-off `frozen` and figures |
+| tile insertion delay, `clk` / `tx_clk` at SS | 211.6 / 105.2 ps | as released | 211.1 / 104.1 ps | tile-15 views |
+
+The tile gives SIGNOFF OPEN with 27 checks passing and only its control
+mutants open (the `tool:` row); the top gives SIGNOFF OPEN with 28 checks
+passing and only `levels` open. The throughput bench gives 544.0 Gb/s, the
+scan shift passes on all 25 chains, the four-state reset simulation passes,
+and `make mutant-miter` proves the tile's eight survivors again.
 
 The rest of this section gives release 1.1's figures.
 
@@ -109,14 +121,19 @@ Open:
   whose RTL and draw are release 1.1's.
 - `fec_decoder:levels`, `fec_decoder_eco:levels` and `fec_decoder_power:levels`:
   carry the tile's open verdict.
-- Release 1.2: its build is running, and the top's recovery, both levels'
-  sign-off runs and the checks after them have not ended yet.
+- `power_recovery_top_setup`: release 1.2's top keeps +6.05 ps of setup at SS
+  against the target of +6.2 ps. The stage's timer read +7.16 ps with the port
+  budgets counted from release 1.1's reference register; on the new tree
+  sign-off counts them from another register, and the path from `rst_n` into
+  tile 0's counters lost 1.15 ps, more than the stage's port allowance of
+  1 ps (`runs/power-1.2.rst`).
 
-Weaknesses that pass: the flat `scan_en` setup into the tiles keeps +87.8 ps
-of the shift budget at SS. FF hold is +4.5 ps at the top and +3.2 ps in flat
-timing. Flat func setup at SS is +10.8 ps on the path from `rst_n` into
-tile 0, which missed by 1.4 ps before the change's last stage. The top's
-every-gate-open VDD figure is not a bound (above).
+Weaknesses that pass (release 1.2's build; release 1.1's in parentheses): the
+flat `scan_en` setup into the tiles keeps +86.9 ps (+87.8) of the shift budget
+at SS. FF hold is +4.0 ps (+4.5) at the top and +3.1 ps (+3.2) in flat timing.
+Flat func setup at SS is +10.3 ps (+10.8). The `tx_clk` clock agreement reaches
+-29.3 ps (-27.7) against 30. The top's every-gate-open VDD figure is not a
+bound (above).
 
 `runs/status.rst` gives the status in full, `runs/README.rst` the run table
 and the records.
@@ -198,12 +215,15 @@ mutants, `tool:`), `fec_decoder_eco` SIGNOFF OPEN (open: `levels`). Version
 version 1.0 from the same Makefile, since the frozen RTL and scripts are
 unchanged and the change lives in `eco/`.
 
-**Version 1.2 is not released yet.** It takes power back from version 1.1's
+**Version 1.2 is not released.** It takes power back from version 1.1's
 layout at both levels as engineering changes (`runs/power-1.2.rst`), and
 `make signoff` now builds it by default. Its build (`runs/release-1.2.rst`)
-runs in a fresh clone into an empty build folder: the tile's flow, release
-1.0's top and release 1.1's change ran at `1f9a3f0` and later commits that
-change none of their files; release 1.1's hold stage and the tile's recovery
-were restarted on fixes (`dff7250`, then `2bf4bf5`, `d89e83b` and `02679b6`
-for the tile). The tile's recovery has ended (run tile-15, `02679b6`); the
-top's recovery and the checks are running.
+ran in a fresh clone into an empty build folder, but not as one `make signoff`
+at one commit: the tile's flow, release 1.0's top and release 1.1's change
+began at `1f9a3f0`, before the recovery existed, and the recovery (`95ebe09`)
+and five fixes (`3640e31` to `02679b6`) landed during the run, after each of
+which the run went on from the stage that the change touched. The tile's recovery ran five times and the top's
+twice. The last steps ran on `02679b6`, and every one of them exited 0. Both
+levels give SIGNOFF OPEN with only the known rows open; the top misses the
+release's setup target by 0.15 ps (above). A clean build at one commit, with
+that miss mended, is the next work.
