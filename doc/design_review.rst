@@ -92,8 +92,8 @@ and ``tb/fec_tile_tb.sv``).
        of iterations that depends on ``W`` and the pipeline depth.
      - minor
      - The write takes effect for every slot of every tile in one stated
-       cycle, the cycle in which the header position is written into the
-       window, and the model does the same.
+       cycle, the cycle in which the header position is in the tiles' port
+       registers, and the model does the same.
      - ``packets``, ``tile_mixed``
    * - R11
      - A top-to-tile hop of 10 to 30 um has about 50 ps of minimum delay at

@@ -182,13 +182,15 @@ Tile ports
      - 7
      - clk
      - south
-     - bits of the retired position whose decision differs from the channel bit
+     - bits of the retired position whose decision differs from the channel
+       bit, zero when ``dec_valid`` is low
    * - ``stat_unsatisfied``
      - out
      - 5
      - clk
      - south
-     - unsatisfied checks of the retired row, zero for an erased row
+     - unsatisfied checks of the retired row, zero for an erased row and
+       when ``dec_valid`` is low
    * - ``tx_in_data``, ``tx_in_valid``
      - in
      - 512, 1
@@ -273,7 +275,7 @@ Bits 511 .. 64 of a header word are ignored.
        counters, 4 read and clear counters
    * - 7 .. 4
      - ``address``
-     - tile 0 to 7, or 15 for every tile (write threshold only)
+     - tile 0 to 7, or 15 for every tile; used by opcode 1 alone
    * - 23 .. 8
      - ``value``
      - threshold in bits 9 .. 8, or the frame length
@@ -289,8 +291,10 @@ value of 0xFFFF, no reflection and no final XOR. Bits 47 .. 0 are shifted in
 from bit 47 down to bit 0. A packet is rejected, and changes nothing, when
 its CRC does not match, its opcode is above 4, a threshold write names
 address 8 to 14, or a frame length write carries a value below 16. Each
-rejected packet counts one in the rejected-packet counter. An all-zero header
-is rejected, so a header with nothing to say carries a no-operation packet.
+rejected packet counts one in the rejected-packet counter. Every other packet
+is accepted, and a field that its opcode does not use is ignored. An all-zero
+header is rejected, so a header with nothing to say carries a no-operation
+packet.
 
 Registers
 ---------
@@ -307,8 +311,8 @@ Registers
      - 2
      - 2
      - opcode 1
-     - in every slot of the tile from the cycle in which the header position
-       is written into the window, for every tile at once
+     - from the cycle in which the header position is in the tiles' port
+       registers, in every tile at once
    * - frame length ``L``
      - 16
      - 1024
@@ -335,10 +339,9 @@ Registers
      - counting; cleared by opcode 4
      - saturates at 65535
 
-The threshold write applies from the cycle in which the header position is
-in the tiles' port registers. Positions of the previous frame that are still
-in the window use the new threshold for their remaining iterations, in every
-tile alike, and the model does the same.
+Positions of the previous frame that are still in the window use the new
+threshold for their remaining iterations, in every tile alike, and the model
+does the same.
 
 Counters and responses
 ~~~~~~~~~~~~~~~~~~~~~~

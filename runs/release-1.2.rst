@@ -221,9 +221,12 @@ Results
   setup +6.05 ps at SS, hold +26.8 ps at SS and +4.0 ps at FF, frozen passes (94 resized, 0 moved, 0 added,
   165 nets rerouted), IR drop 1.09%, throughput 544.0 Gb/s. Excerpt: ``fec_decoder_power_signoff.txt``.
 * The top's setup misses release 1.2's target of +6.2 ps by 0.15 ps. Sign-off's worst path runs from
-  ``rst_n`` into ``g_lane[0].u_counters/count[21]``, with the port budget counted from
-  ``g_lane[7].u_pipeline/pos_data[31]``; the stage's timer counted it from release 1.1's pick,
-  ``pos_data[55]``, and read +7.16 ps. The row ``power_recovery_top_setup`` in ``signoff/pending`` holds it.
+  ``tx_rst_n`` into the pass-through ingress valid register ``tx_valid[0]``, in the ``tx_clk`` domain,
+  with its budget counted from the ``tx_clk`` reference register. Release 1.1's sign-off read the same
+  path at +7.19 ps, so it lost 1.15 ps, more than the stage's port allowance of 1 ps. The stage's timer
+  keeps the port budgets of release 1.1's sign-off constraints and read +7.16 ps on it after routing;
+  sign-off counts the budgets again on the new tree. The row ``power_recovery_top_setup`` in
+  ``signoff/pending`` holds it.
 * Flat timing passes both modes: func setup +10.3 ps at SS, hold +15.4 ps at SS and +3.1 ps at FF; shift
   setup +729.5 ps, ``scan_en`` setup +86.9 ps at SS and hold +35.2 ps at FF.
 * ``make measures`` passes: SLVT share 25.7% and 16.3%; clock agreement ``clk`` +0.4 to +26.9 ps and

@@ -122,11 +122,13 @@ Open:
 - `fec_decoder:levels`, `fec_decoder_eco:levels` and `fec_decoder_power:levels`:
   carry the tile's open verdict.
 - `power_recovery_top_setup`: release 1.2's top keeps +6.05 ps of setup at SS
-  against the target of +6.2 ps. The stage's timer read +7.16 ps with the port
-  budgets counted from release 1.1's reference register; on the new tree
-  sign-off counts them from another register, and the path from `rst_n` into
-  tile 0's counters lost 1.15 ps, more than the stage's port allowance of
-  1 ps (`runs/power-1.2.rst`).
+  against the target of +6.2 ps. The path runs from `tx_rst_n` into the
+  pass-through ingress valid register `tx_valid[0]`, in the `tx_clk` domain,
+  with its budget counted from the `tx_clk` reference register. It lost
+  1.15 ps, more than the stage's port allowance of 1 ps. The stage's timer
+  read +7.16 ps on it, because it keeps the port budgets of release 1.1's
+  sign-off constraints, while sign-off counts them again on the new tree
+  (`runs/release-1.2.rst`).
 
 Weaknesses that pass (release 1.2's build; release 1.1's in parentheses): the
 flat `scan_en` setup into the tiles keeps +86.9 ps (+87.8) of the shift budget
