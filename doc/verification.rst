@@ -46,7 +46,8 @@ Runs
      - every tile takes every threshold in turn, and broadcasts, at 1e-2
    * - ``lengths``
      - the reset length, short and long lengths, late and missing headers
-       after a length write
+       after a length write, and a reset at the edge at which a length write
+       would load, after which the length is 1024
 
 .. list-table:: Tile bench (``+test=``)
    :header-rows: 1
@@ -151,6 +152,27 @@ flips, falls or rises.
 The mutated bench binaries were also run on 51 extra random runs of 5,000
 cycles (resets, gaps, thresholds and rates from 1e-4 to 0.5), and none of
 these mutants failed one.
+
+A one-line fault that the command's draw in CI does not hold is also
+tested: the reset assignment ``length_write <= 1'b0;`` removed from
+``rtl/fec_packet_engine.sv``. The flag then keeps its value through a reset.
+Apart from a flag that powers up high, it can differ from the unmutated
+design only when ``rst_n`` is first sampled low at the edge at which an
+accepted length write would load the frame length (edge ``m + 3`` for a
+header sampled at edge ``m``), since at any other edge at which a reset
+begins the flag is already low. The first edge after such a reset then loads
+the written length in place of 1024. The ``lengths`` run ends with
+that case: a write of 24 whose load edge is a one-cycle reset, then a header
+that locks the aligner and two read headers 24 words apart, which are early
+at 1024. On 2026-12-26 the fault was put into a copy of the repository, and
+``signoff run signoff/fec_decoder.toml --only bench`` (signoff 1.6d) failed
+the ``lengths`` run alone, with 3 egress lines mismatched: the data word
+before the first read's header and the responses of both reads (tile 7's
+counts, and in the second response the alignment-error count). The same
+fault in release 1.1's patched copy failed ``signoff/fec_decoder_eco.toml``'s
+``lengths`` run in the same 3 lines. Both benches pass on the unmutated
+RTL. The fault is not a mutant of the command's draw, so no ``mutants``
+figure counts it, and CI does not run it again.
 
 The sign-off command replaces a mutant that a proof shows to change no
 output, and it has two analyses for that. The first cuts each clock gate, so

@@ -740,6 +740,15 @@ def lengths():
     cycles += top_frame(NOOP, 26)
     cycles += top_frame(length_packet(30), 65)
     cycles += top_frame(READ, 30)
+
+    # rst_n low for one cycle at the edge at which a length write would load (edge m + 3 for a header sampled
+    # at edge m), so the length is 1024 after the reset and the two reads come early
+    write = len(cycles)
+    cycles += top_frame(length_packet(24), 24)
+    cycles[write + 3].rst_n = 0
+    cycles += top_frame(NOOP, 24)
+    cycles += top_frame(READ, 24)
+    cycles += top_frame(READ, 24)
     cycles += flush()
     return run_top("lengths", cycles, 1e-3, 122)
 
