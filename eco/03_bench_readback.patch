@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -744,8 +744,114 @@
+@@ -753,8 +753,114 @@
      return run_top("lengths", cycles, 1e-3, 122)
  
  
@@ -130,10 +130,10 @@
    "spec": "doc/plan.rst",
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -88,6 +88,12 @@
-      - frames at the reset length of 1024 and at 1023, short lengths, long
-        lengths ended by early headers, an idle cycle one word before the end of
-        a frame, and late and missing headers after a length write
+@@ -90,6 +90,12 @@
+        a frame, late and missing headers after a length write, and ``rst_n``
+        low for one cycle at the edge at which a length write would load,
+        followed by frames of the written length and two reads
 +   * - ``readback``
 +     - reads of the frame length and thresholds in the first header after
 +       reset, after writes to one tile, to all tiles and of the length, after
